@@ -1,0 +1,303 @@
+Snook-SOD design plan
+=====================
+
+Snook-SOD is a soft-output PAM8 sequence detector for one lane share of a
+75-GBd optical DSP. It takes equalized 6-bit samples in windows, runs a
+max-log forward-backward detector on a four-state reduced-state trellis in
+each of 16 identical tiles, and delivers three 5-bit LLRs per data symbol to
+the FEC deinterleaver. It is built in ASAP7 at 900 MHz (1,111 ps) as a
+hierarchy of two levels: the tile ``snook_tile``, hardened once and placed 16
+times, and the top ``snook_sod``, which holds the dealer, the output merge,
+the register port and the reset and clock distribution. What is seen at the
+ports is specified in the Snook-SOD interface specification.
+
+Algorithm
+---------
+
+Symbols are x in {-7, -5, -3, -1, +1, +3, +5, +7}. The symbol index is
+i = (x+7)/2, and the Gray labels by index are 000, 001, 011, 010, 110, 111,
+101 and 100. The state of a symbol is s = i mod 4, so the subsets are
+S0 {-7, +1}, S1 {-5, +3}, S2 {-3, +5} and S3 {-1, +7}. A survivor bit b names
+the symbol x = -7 + 2s + 8b of subset s.
+
+The main cursor is 4 LSB per symbol unit and the tap h (5-bit two's
+complement) is in sixteenths of the main cursor. The branch metric of sample
+y, symbol x and previous symbol u is
+
+.. code-block:: text
+
+   d  = 4y - 16x - h*u                      (-352 to 348)
+   BM = 63 if |d| >= 64, else (d*d) >> 6     (0 to 63)
+
+which is the squared distance in LSB, shifted right two bits and saturated.
+
+The forward recursion over sample k is
+
+.. code-block:: text
+
+   alpha_k(t) = min over s in 0..3, x in St of alpha_{k-1}(s) + BM(y_k, x, u_s)
+
+where u_s is the survivor symbol of state s at k-1. The survivor of t becomes
+the x chosen. The backward recursion is
+
+.. code-block:: text
+
+   beta_{k-1}(s) = min over t in 0..3, u in Ss of beta_k(t) + BM(y_k, v_t, u)
+
+where v_t is the backward survivor symbol of t at k, and the survivor of s
+becomes the u chosen. Among equal candidates the lower state wins, then the
+lower symbol. State metrics are 8-bit and wrap modulo 256. Because branch
+metrics lie in 0 to 63, the metrics of one step span at most 63 and every
+candidate of a step lies within 126 of the others, so the modulo compare
+(a beats b when a-b modulo 256, read as a signed byte, is negative) gives the
+true order. Forward metrics and survivor bits start at 0 before sample 0, and
+backward metrics and survivor bits start at 0 after sample L+31. The first
+backward step therefore matches the last sample only against the four
+initial survivor symbols, which the 16 warm-up steps absorb.
+
+A metric vector is normalized by subtracting its minimum modulo 256, which
+gives 6-bit values from 0 to 63. At data position p (sample k = p+16) the LLR
+unit forms
+
+.. code-block:: text
+
+   M(s, x) = a(s) + BM(y_k, x, u_s) + b(state of x)     (0 to 189)
+
+over the 32 pairs of state s and symbol x, where a is the normalized
+alpha_{k-1}, u_s the forward survivor symbol of s at k-1, and b the
+normalized beta_k. For each label bit, the raw LLR is the minimum of M over
+the 16 pairs whose bit is 1 minus the minimum over the 16 whose bit is 0
+(-189 to 189). It is scaled as (raw * SCALE + 4) >> 3 with an arithmetic
+shift, which rounds half up, and saturated to -15 to +15.
+
+The reference model (``model/snook_model.py``) implements exactly this and is
+the bit-exact reference for every test.
+
+Window and throughput
+---------------------
+
+A window has L data symbols and 16 overlap symbols at each end, L+32 samples
+in B = ceil((L+32)/20) beats. L is the parameter ``WINDOW_LEN`` of the RTL
+package. Only 48 and 64 keep the input at one beat a cycle while 16 tiles
+each finish a window every L+16 cycles (64 beats in 64 cycles, or 80 in 80),
+so these are the two legal values. Throughput is 16L/(L+16) soft symbols a
+cycle.
+
+Tile
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - instance
+     - function
+   * - window control
+     - ``u_window_ctrl``
+     - bank states, pass counters and schedule, credit, tag and position
+   * - register file
+     - ``u_regfile``
+     - two sample banks of B*20 samples with a tap and scale register each,
+       and the forward store of L entries of four 6-bit normalized metrics
+       and four survivor bits; write ports for beats and for the store, read
+       ports for the forward sample, the backward sample and the store
+   * - forward branch-metric unit
+     - ``u_fwd_bmu``
+     - 64 branch metrics of a sample, reduced over the two symbols of each
+       next-state subset for each previous symbol
+   * - forward add-compare-select
+     - ``u_fwd_acs``
+     - one forward step a cycle, and the normalized metrics for the store
+   * - backward branch-metric unit
+     - ``u_bwd_bmu``
+     - as forward, reduced over the two previous symbols of each state, and
+       the 64 metrics for the LLR unit
+   * - backward add-compare-select
+     - ``u_bwd_acs``
+     - one backward step a cycle
+   * - LLR unit
+     - ``u_llr``
+     - normalization of beta, 32 sums, six 16-way minimum trees, scale,
+       round, saturate, and the tile's output register
+
+Critical loop
+~~~~~~~~~~~~~
+
+Each add-compare-select unit closes its recursion in one cycle: from the
+metric and survivor registers, through the add, the four-way modulo compare
+and the select, back to the registers. The branch-metric unit delivers, for
+every next state and every possible survivor of every previous state, the
+metric already reduced over the two parallel symbols, with the decision bit.
+Both sums for the two survivor hypotheses of a previous state are formed at
+the start of the cycle and chosen by its survivor bit, so the survivor mux
+follows the adder instead of preceding it. At the last step of a pass the
+registers load the initial values (0) instead of the step's result, which no
+one uses, so that the next pass can start in the following cycle.
+
+Tile ports
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - use
+   * - ``core_clk``
+     - in
+     - clock
+   * - ``rst_n``
+     - in
+     - synchronous reset on ``core_clk`` from the top's reset pipeline,
+       registered once inside the tile
+   * - ``win_data[119:0]``, ``win_beat[2:0]``, ``win_tap[4:0]``,
+       ``win_scale[3:0]``
+     - in
+     - broadcast window bus: beat data, beat index, the window's tap and scale
+   * - ``win_write``
+     - in
+     - this tile's beat strobe
+   * - ``win_credit``
+     - out
+     - one-cycle pulse, a bank will be free
+   * - ``out_valid``, ``out_tag[3:0]``, ``out_pos[5:0]``, ``out_llr[14:0]``
+     - out
+     - the tile's slot, registered; tag, position and LLRs are 0 while
+       ``out_valid`` is low
+   * - ``scan_en``, ``test_mode``, ``scan_in[1:0]``, ``scan_out[1:0]``
+     - in/out
+     - two scan chains; ``test_mode`` opens the clock gates
+
+A beat with ``win_write`` high in cycle c is registered at the tile's input
+and written into the write bank at the end of cycle c+1. Beat 0 also loads
+the bank's tap and scale register. A beat whose index is B-1 completes the
+window: the write bank toggles and the forward pass is scheduled. A beat 0 in
+the middle of a window rewrites the same bank from the start, which is how an
+abandoned window leaves no trace. The tile is in reset in every cycle that
+follows a cycle with ``rst_n`` low. After reset the write bank is bank 0, both
+banks are free and the window count is 0.
+
+Schedule
+~~~~~~~~
+
+Times are cycles relative to c, the cycle in which the last beat of the
+window is at the tile's ports. The pipeline depths below are those of the
+RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - cycle
+   * - forward pass reads sample j (j = 0 to L+15)
+     - Tf + j, with Tf = c + 2
+   * - sample register, branch-metric unit (2 stages), forward step on sample j
+     - Tf + j + 3
+   * - normalized alpha_j written to store entry j-15 (j = 15 to L+14)
+     - Tf + j + 5
+   * - backward pass reads sample k (k = L+31 down to 16)
+     - Tb + (L+31-k), with Tb = Tf + L + D
+   * - store entry p read, for sample k = p+16
+     - Tb + L + 17 - p
+   * - backward step on sample k, and the LLR unit's inputs for position k-16
+     - Tb + L + 34 - k
+   * - tile output of position p (LLR unit, 4 stages)
+     - Tb + L + 22 - p
+   * - last read of the bank (sample 16)
+     - R = Tb + L + 15
+   * - credit pulse on ``win_credit``
+     - R - 5
+
+D is 2, the least value for which each store entry is written before it is
+read: entry L-1 is written at the end of cycle Tf+L+19 and read in cycle
+Tf+L+D+18. Windows alternate the store's address order, so the next forward
+pass, which starts L+16 or more cycles later, writes physical entry A no
+earlier than Tf+2L+35-A, while this window reads it in cycle Tf+2L+D+17-A.
+Any D from 2 to 18 keeps both orders, and an assertion in the register file
+checks that no entry is written between its forward write and its backward
+read. The last LLR (position 0) leaves the tile at c+2L+26.
+
+Each pass copies the bank's tap (and the backward pass the bank's scale) into
+its own pipeline registers when it starts, so the bank is free once the
+backward pass has read sample 16 in cycle R. The credit pulse is 5 cycles
+early: the top needs at least 4 cycles from a credit pulse to a beat at the
+tile's ports, and that beat is written at the end of the following cycle,
+which is R or later. At full rate the next window for the same bank reaches
+the tile 2(L+16) cycles after the previous one, that is, at c+2L+33-B, which
+is no earlier than R-1 = c+2L+D+16 for D up to 17-B, so the credit never
+stalls the source.
+
+The window count (tag) advances when a forward pass starts; tag and position
+travel with the backward pass to the output.
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - instance
+     - function
+   * - dealer
+     - ``u_dealer``
+     - sample registers, framing, credits, ``smp_ready``, TAP and SCALE
+       attachment, column registers and strobes
+   * - output merge
+     - ``u_merge``
+     - one register rank for the 16 slots, then the output rank
+   * - register port
+     - ``u_reg_port``
+     - ``cfg_clk`` handshake logic and synchronizers
+   * - registers
+     - ``u_regs``
+     - TAP, SCALE, WINDOW_LENGTH and STATUS in the core domain
+   * - reset control
+     - ``u_reset``
+     - reset synchronizers and the core reset pipeline
+   * - tiles
+     - ``g_tile[i].u_tile``
+     - the 16 tiles
+
+A beat transferred at edge A is in the sample registers after A, in the column
+register at the foot of its tile's column after A+1, and at the tile's ports in
+the following cycle. The dealer's state (beat count, target tile, credits,
+waiting for a first beat) updates at edge A from the port signals, and
+``smp_ready`` is registered from the updated state, so the ready decision
+includes the beat of the same cycle. A tile's credit pulse is registered
+once at the column foot and counted in the following cycle, so the earliest
+beat for the freed bank reaches the tile 4 cycles after the pulse.
+
+The tile's output is registered in the merge rank at the south edge and again
+in the output rank, whose registers sit on an early branch of the clock tree
+next to the pins (see Clocking).
+
+Clocking and resets
+-------------------
+
+``core_clk`` enters at the middle of the north edge and feeds one tree. The
+tree balances the top's registers against the tile registers, that is, the
+tile clock pin's arrival plus the tile's own insertion delay from its timing
+view. Balancing to the tile pins instead would leave every top-to-tile path
+some 100 to 200 ps short of hold. The output rank is the exception: it sits
+on an early branch with an insertion delay of at most 250 ps at the slow
+corner, because ``llr_*`` must leave within 1,111 - 560 - 33 = 518 ps of the
+clock edge at the port, less 5% derate, and a flop with its output buffer
+needs about 110 ps at the slow corner. The merge rank, balanced with the
+tiles, feeds the output rank in one short hop.
+
+``core_rst_n`` is synchronized by two flip-flops in the north strip and then
+passes through a register pipeline of equal depth (three stages) to every
+tile's ``rst_n``. The dealer, the column registers, the merge and output ranks
+and the core registers enter reset two edges after the synchronizer and are
+released one cycle after the last tile. ``cfg_rst_n`` is synchronized by two
+``cfg_clk`` flip-flops and resets only the register port's ``cfg_clk`` logic.
+
+Test
+----
+
+Every flip-flop is an ASAP7 SDFH scan flip-flop. Chains of about 1,500 flops
+never mix clocks: two chains in each tile, each its own top-level chain, two
+chains of the top's ``core_clk`` flops and one of its ``cfg_clk`` flops. Clock
+gates are ICG cells behind the wrapper ``snook_clock_gate``, one for every
+register group with an enable, and ``test_mode`` holds them open.
