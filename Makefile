@@ -1,0 +1,43 @@
+SHELL := /bin/bash
+PYTHON ?= python3
+SIGNOFF_JOBS ?= 4
+
+.PHONY: all test model-test vectors vectors-check bench bench-tile bench-top \
+        mutants mutants-tile mutants-top early ci signoff clean
+
+all: bench
+
+# reference model and vectors
+model-test:
+	$(PYTHON) -m pytest -q model
+
+vectors:
+	$(PYTHON) tests/cases/gen_vectors.py tests/cases
+
+vectors-check:
+	rm -rf build/vectors-check
+	$(PYTHON) tests/cases/gen_vectors.py build/vectors-check
+	diff -r tests/cases/l48 build/vectors-check/l48
+	diff -r tests/cases/l64 build/vectors-check/l64
+
+# function checks of the sign-off command
+bench-tile:
+	signoff run signoff/snook_tile.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff-bench/snook_tile
+
+bench-top:
+	signoff run signoff/snook_sod.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff-bench/snook_sod
+
+bench: bench-tile bench-top
+
+mutants-tile:
+	signoff run signoff/snook_tile.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff-mutants/snook_tile
+
+mutants-top:
+	signoff run signoff/snook_sod.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff-mutants/snook_sod
+
+mutants: mutants-tile mutants-top
+
+-include flow/flow.mk
+
+clean:
+	rm -rf build/*

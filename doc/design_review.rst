@@ -1,0 +1,137 @@
+Snook-SOD design review
+=======================
+
+The plan was reviewed before design work by working concrete cases through
+it: ordinary operation, limits and mode changes, and the budgets. A second
+reading of the plan and the requirements added the cases C1 to C3. Each
+finding below names its failing case, the fix taken into the specification
+and the test or run that covers it. Where a run belongs to a later stage of
+the implementation, the status says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The next window's first beat lands in a bank one cycle after the
+       backward pass's last read and rewrites the bank's tap and scale while
+       the LLR unit still scales the old window's last positions. With SCALE
+       written from 8 to 12 between two windows of one bank, a raw LLR of -10
+       leaves as -15 instead of -10.
+     - serious
+     - Each pass copies tap and scale into its own pipeline registers when it
+       starts, and the bank is free after the backward pass's last read.
+     - Top bench run ``regs_at_rate`` (TAP and SCALE rewritten every few
+       windows at full rate, bit exact against the model); register file
+       assertion that no beat writes a bank before its last read.
+   * - R2
+     - The dealer takes beats 0 and 1 of a window, the core is reset, the
+       source holds beat 2 and sends it afterwards, and the dealer takes it
+       as beat 0. Every later window is two beats out of place.
+     - serious
+     - ``smp_first`` marks a window's first beat. Beats before a first beat
+       are dropped, a first beat in mid-window abandons the partial window,
+       and STATUS records both.
+     - Top bench run ``core_reset`` (core reset alone at every beat index
+       with the source running, framing and bit exactness after, STATUS).
+   * - R3
+     - If the dealer leaves reset before a tile, beat 0 reaches a tile still
+       in reset, its credit never returns and the block slows down or stops.
+     - serious
+     - Reset pipeline of equal depth to every tile; the dealer enters reset
+       two edges after the synchronizer and leaves one cycle after the last
+       tile, with two credits for each tile.
+     - Top bench runs ``core_reset`` and ``both_resets`` (minimum length, a
+       beat offered in the first cycle after release, exact ``smp_ready``
+       timing); assertions that no strobe reaches a tile in reset and that
+       credits stay within 0 to 2.
+   * - R4
+     - A top clock tree balanced to the tile clock pins leaves every tile
+       register later than the top's registers by the tile's insertion
+       delay, so the window-bus nets into the row-0 tiles miss hold by about
+       117 ps at SS and 75 ps at FF.
+     - serious
+     - The top's tree balances its registers against the tile registers,
+       using the insertion delay from the tile's timing view.
+     - Top clock tree build and sign-off hold at SS and FF in both modes,
+       flat timing across the hierarchy, hold buffer count at the top. Not
+       run yet: these need the routed levels.
+   * - R5
+     - If store entry p held the state after sample p+16, M would count that
+       sample twice and every LLR would be wrong.
+     - minor
+     - Entry p holds alpha_{p+15}, the state before the step on sample p+16.
+     - Bit-exact comparison with the model on random windows and taps, and
+       the directed windows with one strong symbol at position 0 and at
+       position L-1 (windows 3 and 4 of the test vectors), in every top and
+       tile bench run.
+   * - R6
+     - The store overwrite margin was stated as at least 16 cycles. The real
+       gap depends on the write delay, the read lead and the backward start.
+     - minor
+     - The plan's schedule table fixes the delays; D = 2 satisfies both the
+       ready and the overwrite condition (any D from 2 to 18 would).
+     - Register file assertion that no store entry is written between its
+       forward write and its backward read; back-to-back windows on one tile
+       in the tile bench run ``full_rate``.
+   * - R7
+     - ``core_rst_n`` was an asynchronous input at the top and a synchronous
+       one at the tile, so a tile configuration that treats it as
+       asynchronous fails crossings or loses the input budget.
+     - minor
+     - The tile's reset port is ``rst_n``, synchronous on ``core_clk``, with
+       an input delay and no crossing entry.
+     - Tile constraints (input delay on ``rst_n``) and the tile's
+       ``signoff run --early``; the tile bench run ``reset``.
+   * - R8
+     - A 92 um tile with a 12 um channel gives a column pitch off the M5
+       track grid, so pins of columns 1 to 3 fall between the top's tracks,
+       or snapping them widens a channel past 12 um.
+     - minor
+     - Tile origins on a grid that is a common multiple of the site width
+       and the pin layers' pitches (1.728 um in x, 8.64 um in y).
+     - Floorplan check in CI (origins on the grid, channels at most 12 um);
+       pin access in the top's detailed route, not run yet.
+   * - C1
+     - With the credit taken at a window's first beat, each restart of a
+       started window takes another credit for the same bank. After two
+       restarts tile 0 has none, no complete window ever returns one, and
+       in-order dealing stops all 16 tiles.
+     - serious
+     - The credit is taken when a window's last beat is transferred, so an
+       abandoned window takes nothing and ``smp_ready`` stays high through a
+       started window.
+     - Top bench run ``framing`` (one, two and three restarts of a window,
+       then full rate, with ``smp_ready`` checked cycle by cycle against the
+       credit rule); assertion that credits stay within 0 to 2.
+   * - C2
+     - Output registers balanced to the tile registers carry the tile's
+       insertion delay (up to about 200 ps) plus the top tree's, which uses
+       up the 518 ps that ``llr_*`` has after the 560 ps output delay and
+       the 33 ps uncertainty.
+     - serious
+     - A separate output rank, fed by the balanced merge rank, sits on an
+       early branch of the clock tree with an insertion limit of 250 ps at
+       the slow corner.
+     - RTL output rank in ``snook_merge``; placed timing of ``llr_*`` with
+       the output rank's clock latency set to the limit and to the balanced
+       value (see the run records); the clock tree itself is built in the
+       first full pass.
+   * - C3
+     - The handshake at ``reg_req`` and ``reg_ack`` was not defined. A pulse
+       acknowledge with a four-phase master runs a STATUS clear twice and
+       erases an event recorded between; a four-phase block with a pulse
+       master loses back-to-back accesses.
+     - serious
+     - The interface specification fixes a four-phase handshake: request,
+       address, data and direction held until ``reg_ack`` rises, ``reg_ack``
+       and read data held until ``reg_req`` falls, the next request after
+       ``reg_ack`` is low.
+     - Top bench run ``reg_protocol`` (request held after the acknowledge is
+       performed once, STATUS clear with an event in between, back-to-back
+       requests); assertion of one access per request.
