@@ -4,7 +4,10 @@
     "rtl/snook_pkg.sv",
     "rtl/snook_clock_gate.sv",
     "rtl/snook_sync.sv",
-    "rtl/snook_branch_metric.sv",
+    "rtl/snook_branch_base.sv",
+    "rtl/snook_branch_values.sv",
+    "rtl/snook_metric_min.sv",
+    "rtl/snook_acs.sv",
     "rtl/snook_fwd_bmu.sv",
     "rtl/snook_bwd_bmu.sv",
     "rtl/snook_fwd_acs.sv",
@@ -15,21 +18,48 @@
     "rtl/snook_tile.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "core_clk", "period_ns": 1.111, "target_ns": 1.111}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "snook_tile_tb",
-    "files": ["tb/snook_tile_tb.sv"],
+    "files": [
+      "tb/snook_tile_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 20,
-    "plusargs": ["+test=full_rate", "+test=restart", "+test=reset", "+test=credit_edge"]
+    "plusargs": [
+      "+test=full_rate",
+      "+test=restart",
+      "+test=reset",
+      "+test=credit_edge"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/snook_model.py",
   "macros": [],
   "platform": "asap7",
-  "flow": {"config": "flow/snook_tile/config.mk", "sdc": ["constraints/snook_tile_func.sdc"]},
+  "flow": {
+    "config": "flow/snook_tile/config.mk",
+    "sdc": [
+      "constraints/snook_tile_func.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
