@@ -1,7 +1,7 @@
 package snook_pkg;
 
   // window sizing
-  localparam int WINDOW_LEN = 48;
+  localparam int WINDOW_LEN = 64;
   localparam int OVERLAP = 16;
   localparam int WINDOW_SAMPLES = WINDOW_LEN + 2 * OVERLAP;
   localparam int BEAT_SAMPLES = 20;

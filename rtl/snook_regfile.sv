@@ -37,8 +37,7 @@ module snook_regfile
   output logic [STORE_BITS-1:0]            store_read_data
 );
 
-  logic [1:0][WINDOW_BEATS-1:0][BEAT_BITS-1:0] bank_data;
-  logic [1:0][BANK_SAMPLES-1:0][SAMPLE_BITS-1:0] samples;
+  logic [1:0][WINDOW_SAMPLES-1:0][SAMPLE_BITS-1:0] samples;
   logic [WINDOW_LEN-1:0][STORE_BITS-1:0] entries;
   logic [SAMPLE_BITS-1:0] fwd_next;
   logic [SAMPLE_BITS-1:0] bwd_next;
@@ -51,9 +50,12 @@ module snook_regfile
   // sample banks, one gated slot per beat
   for (genvar bank = 0; bank < 2; bank++) begin : g_bank
     for (genvar slot = 0; slot < WINDOW_BEATS; slot++) begin : g_slot
+      // the last beat of a window may carry unused sample positions, which are not stored
+      localparam int SLOT_SAMPLES = (WINDOW_SAMPLES - slot * BEAT_SAMPLES < BEAT_SAMPLES) ? WINDOW_SAMPLES - slot * BEAT_SAMPLES : BEAT_SAMPLES;
+
       logic slot_write;
       logic slot_clk;
-      logic [BEAT_BITS-1:0] data;
+      logic [SLOT_SAMPLES*SAMPLE_BITS-1:0] data;
 
       assign slot_write = beat_write && beat_bank == 1'(bank) && beat_index == BEAT_INDEX_BITS'(slot);
 
@@ -65,10 +67,10 @@ module snook_regfile
       );
 
       always_ff @(posedge slot_clk) begin
-        data <= beat_data;
+        data <= beat_data[SLOT_SAMPLES*SAMPLE_BITS-1:0];
       end
 
-      assign bank_data[bank][slot] = data;
+      assign samples[bank][slot*BEAT_SAMPLES +: SLOT_SAMPLES] = data;
 
       // beat 0 carries the window's tap and scale
       if (slot == 0) begin : g_setup
@@ -86,15 +88,13 @@ module snook_regfile
     end
   end
 
-  assign samples = bank_data;
-
   // sample reads
   // and-or selects of decoded addresses map to far fewer cells than indexed selects
   always_comb begin
     fwd_next = '0;
     bwd_next = '0;
     for (int bank = 0; bank < 2; bank++) begin
-      for (int index = 0; index < BANK_SAMPLES; index++) begin
+      for (int index = 0; index < WINDOW_SAMPLES; index++) begin
         if (fwd_bank == 1'(bank) && fwd_index == INDEX_BITS'(index)) begin
           fwd_next |= samples[bank][index];
         end
@@ -197,8 +197,8 @@ module snook_regfile
   beat_bank_free: assert property (@(posedge clk) disable iff (!rst_n)
     !(beat_write && bank_locked[beat_bank]) || (bwd_read && bwd_bank == beat_bank && bwd_index == INDEX_BITS'(OVERLAP)));
   fwd_read_locked: assert property (@(posedge clk) disable iff (!rst_n)
-    !(fwd_read) || (bank_locked[fwd_bank] && 32'(fwd_index) < BANK_SAMPLES));
+    !(fwd_read) || (bank_locked[fwd_bank] && 32'(fwd_index) < WINDOW_SAMPLES));
   bwd_read_locked: assert property (@(posedge clk) disable iff (!rst_n)
-    !(bwd_read) || (bank_locked[bwd_bank] && 32'(bwd_index) < BANK_SAMPLES));
+    !(bwd_read) || (bank_locked[bwd_bank] && 32'(bwd_index) < WINDOW_SAMPLES));
 
 endmodule
