@@ -366,13 +366,17 @@ Core reset:
   window numbering, tags and STATUS start again from 0.
 - A register request that is pending or arrives while the core is in reset
   is held without acknowledge. It is performed once the core leaves reset,
-  and a request that the reset interrupted after the access is performed
-  again. Its read data then shows the register after the reset.
+  after a further 15 ``core_clk`` cycles that let the register port settle.
+  A request whose access had already been performed is performed again
+  unless its acknowledge had reached the register port, which takes about
+  two ``cfg_clk`` cycles. Read data then show the registers after the reset
+  in the first case and before it in the second.
 
 Register port reset:
 
-- While ``cfg_rst_n`` is low, and until the handshake is idle again,
-  ``reg_ack`` is low and ``reg_rdata`` is 0. A request that was in progress is
+- From edge 2 after ``cfg_rst_n`` is sampled low, while it stays low, and
+  until the handshake is idle again, ``reg_ack`` is low and ``reg_rdata`` is
+  0. A request that was in progress is
   dropped without acknowledge. A write that had reached the core domain may
   already have taken effect.
 - After ``cfg_rst_n`` is sampled high at edge 0, a request that is high from
