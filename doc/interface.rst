@@ -322,7 +322,9 @@ rise of ``reg_req`` and the rise of ``reg_ack``. A window whose first beat is
 transferred before ``reg_req`` rises uses the old value; one whose first beat
 is transferred after ``reg_ack`` rises uses the new value; a window in between
 may use either, and once one window has used the new value every later window
-does. When a STATUS write and a new event meet in one cycle, the event wins
+does. A beat transferred at edge A that is dropped or that abandons a window sets
+its STATUS bit at edge A+1. When a STATUS write and a new event meet in one
+cycle, the event wins
 and its bit stays set. A STATUS read returns the bits as they were in the
 cycle of the access.
 
