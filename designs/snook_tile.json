@@ -44,7 +44,10 @@
       "+test=full_rate",
       "+test=restart",
       "+test=reset",
-      "+test=credit_edge"
+      "+test=credit_edge",
+      "+test=tap_sweep",
+      "+test=burst",
+      "+test=short_reset"
     ]
   },
   "spec": "doc/plan.rst",

@@ -8,6 +8,7 @@ module snook_tile_tb;
   localparam int B = WINDOW_BEATS;
   localparam int POOL = 64;
   localparam int LINES = POOL * 16;
+  localparam int SWEEP = 192;
   localparam int WINDOW_BITS = WINDOW_SAMPLES * SAMPLE_BITS;
   localparam int PADDED_BITS = WINDOW_BEATS * BEAT_BITS;
   localparam int LINE_BITS = WINDOW_LEN * SYMBOL_LLR_BITS;
@@ -25,6 +26,7 @@ module snook_tile_tb;
   localparam int EARLY = 0;
   localparam int PACKED = 1;
   localparam int SPREAD = 2;
+  localparam int BURST = 3;
 
   logic core_clk = 1'b0;
   logic rst_n = 1'b0;
@@ -99,10 +101,12 @@ module snook_tile_tb;
   endfunction
 
   // vectors
-  logic [WINDOW_BITS-1:0] windows [POOL];
-  logic [LINE_BITS-1:0] llr_lines [LINES];
+  // sweep windows follow the pool, and their LLR lines follow the pool's
+  logic [WINDOW_BITS-1:0] windows [POOL + SWEEP];
+  logic [LINE_BITS-1:0] llr_lines [LINES + SWEEP];
   logic [TAP_BITS-1:0] taps [4];
   logic [SCALE_BITS-1:0] scales [4];
+  logic [15:0] sweep_settings [SWEEP];
 
   task automatic load_vectors();
     string folder;
@@ -120,8 +124,14 @@ module snook_tile_tb;
     $readmemh({folder, "/scales.hex"}, scales);
     $readmemh({folder, "/windows.hex"}, windows);
     $readmemh({folder, "/llr.hex"}, llr_lines);
+    foreach (sweep_settings[i]) sweep_settings[i] = '1;
+    $readmemh({folder, "/sweep_windows.hex"}, windows, POOL);
+    $readmemh({folder, "/sweep_settings.hex"}, sweep_settings);
+    $readmemh({folder, "/sweep_llr.hex"}, llr_lines, LINES);
     if (windows[POOL-1] == '0 || llr_lines[LINES-1] == '0)
       fail("the vectors are incomplete");
+    if (windows[POOL+SWEEP-1] == '0 || llr_lines[LINES+SWEEP-1] == '0 || sweep_settings[SWEEP-1] === '1)
+      fail("the sweep vectors are incomplete");
   endtask
 
   function automatic logic [BEAT_BITS-1:0] noise_beat();
@@ -168,10 +178,9 @@ module snook_tile_tb;
   int lenient_cycle = -1;
 
   // windows that complete, with their expected results
+  // rec_c is the cycle c of the schedule, delayed where the window waits for the forward pass
   int rec_c [RECORDS];
-  int rec_pool [RECORDS];
-  int rec_tap [RECORDS];
-  int rec_scale [RECORDS];
+  int rec_line [RECORDS];
   int rec_tag [RECORDS];
   int rec_kill [RECORDS];
   int rec_head = 0;
@@ -179,6 +188,7 @@ module snook_tile_tb;
   int windows_out = 0;
   int credits_seen = 0;
   int beats_sent = 0;
+  int windows_waited = 0;
 
   // planning state since the last reset
   int plan_next = 0;
@@ -196,40 +206,60 @@ module snook_tile_tb;
     sched_scale.push_back(scale);
   endfunction
 
+  // tap, scale and LLR line of a pool window, drawn at random, or of a sweep window, from its settings
+  function automatic void pick_settings(int pick, output int tap, output int scale, output int line);
+    int tap_index;
+    int scale_index;
+    if (pick >= POOL) begin
+      tap = int'(sweep_settings[pick-POOL][4:0]);
+      scale = int'(sweep_settings[pick-POOL][11:8]);
+      line = LINES + pick - POOL;
+    end else begin
+      tap_index = rnd_range(0, 3);
+      scale_index = rnd_range(0, 3);
+      tap = int'(taps[tap_index]);
+      scale = int'(scales[scale_index]);
+      line = pick * 16 + tap_index * 4 + scale_index;
+    end
+  endfunction
+
   // one window, after restarts of random lengths; EARLY puts beat 0 on the first cycle that a bank is free and
   // the last beat on the first cycle that the spacing of forward passes allows, PACKED sends the beats back to
-  // back as the top does at full rate, and SPREAD leaves random gaps between them
-  function automatic void plan_window(int mode, int extra, int gap, int restarts = 0);
+  // back as the top does at full rate, SPREAD leaves random gaps between them, and BURST sends the beats as soon
+  // as a bank is free, so that the window may complete before the spacing allows and wait
+  function automatic void plan_window(int mode, int extra, int gap, int restarts = 0, int pick = -1);
     int lengths [4];
     int total;
     int first;
     int cursor;
     int c;
+    int start;
     int pool;
     int tap;
     int scale;
+    int line;
     total = B;
     for (int k = 0; k < restarts; k++) begin
       lengths[k] = rnd_range(1, B - 1);
       total += lengths[k];
     end
     first = max2(plan_next + gap, token_free.pop_front());
-    c = max2(first + total - 1, plan_last_c + SPACING + extra);
+    c = first + total - 1;
+    if (mode != BURST)
+      c = max2(c, plan_last_c + SPACING + extra);
     if (mode == PACKED)
       first = c - total + 1;
     cursor = first;
     for (int k = 0; k < restarts; k++) begin
       pool = rnd_range(0, POOL - 1);
-      tap = rnd_range(0, 3);
-      scale = rnd_range(0, 3);
+      pick_settings(pool, tap, scale, line);
       for (int b = 0; b < lengths[k]; b++) begin
         schedule_beat(cursor, pool, b, tap, scale);
         cursor += (mode == SPREAD && chance(40)) ? rnd_range(2, 4) : 1;
       end
     end
-    pool = rnd_range(0, POOL - 1);
-    tap = rnd_range(0, 3);
-    scale = rnd_range(0, 3);
+    pool = (pick >= 0) ? pick : rnd_range(0, POOL - 1);
+    pick_settings(pool, tap, scale, line);
     for (int b = 0; b < B - 1; b++) begin
       schedule_beat(cursor, pool, b, tap, scale);
       cursor += (mode == SPREAD && chance(40)) ? rnd_range(2, 4) : 1;
@@ -237,17 +267,19 @@ module snook_tile_tb;
     c = max2(c, cursor);
     schedule_beat(c, pool, B - 1, tap, scale);
 
-    rec_c[rec_tail % RECORDS] = c;
-    rec_pool[rec_tail % RECORDS] = pool;
-    rec_tap[rec_tail % RECORDS] = tap;
-    rec_scale[rec_tail % RECORDS] = scale;
+    // the forward pass starts no earlier than SPACING cycles after the previous one
+    start = max2(c, plan_last_c + SPACING);
+    if (start > c)
+      windows_waited++;
+    rec_c[rec_tail % RECORDS] = start;
+    rec_line[rec_tail % RECORDS] = line;
     rec_tag[rec_tail % RECORDS] = plan_count % 16;
     rec_kill[rec_tail % RECORDS] = NEVER;
     rec_tail++;
     plan_count++;
-    plan_last_c = c;
+    plan_last_c = start;
     plan_next = c + 1;
-    token_free.push_back(c + CREDIT_AT + CREDIT_TO_BEAT);
+    token_free.push_back(start + CREDIT_AT + CREDIT_TO_BEAT);
   endfunction
 
   // rst_n low in cycles from to from + length - 1; the tile is in reset from the next cycle on
@@ -279,7 +311,6 @@ module snook_tile_tb;
     int t;
     int r;
     int p;
-    int line;
     bit exp_valid;
     bit exp_credit;
     logic [TAG_BITS-1:0] exp_tag;
@@ -310,8 +341,7 @@ module snook_tile_tb;
           exp_valid = 1;
           exp_tag = TAG_BITS'(rec_tag[r]);
           exp_pos = POS_BITS'(p);
-          line = rec_pool[r] * 16 + rec_tap[r] * 4 + rec_scale[r];
-          exp_llr = llr_lines[line][SYMBOL_LLR_BITS*p +: SYMBOL_LLR_BITS];
+          exp_llr = llr_lines[rec_line[r]][SYMBOL_LLR_BITS*p +: SYMBOL_LLR_BITS];
           if (p == 0 && out_valid === 1'b1)
             windows_out++;
         end
@@ -344,8 +374,8 @@ module snook_tile_tb;
       win_beat <= BEAT_INDEX_BITS'(sched_beat[0]);
       win_data <= beat_data(sched_pool[0], sched_beat[0]);
       // only beat 0 loads the tap and scale
-      win_tap <= (sched_beat[0] == 0) ? taps[sched_tap[0]] : TAP_BITS'(rnd());
-      win_scale <= (sched_beat[0] == 0) ? scales[sched_scale[0]] : SCALE_BITS'(rnd());
+      win_tap <= (sched_beat[0] == 0) ? TAP_BITS'(sched_tap[0]) : TAP_BITS'(rnd());
+      win_scale <= (sched_beat[0] == 0) ? SCALE_BITS'(sched_scale[0]) : SCALE_BITS'(rnd());
       beats_sent++;
       void'(sched_cycle.pop_front());
       void'(sched_pool.pop_front());
@@ -381,7 +411,8 @@ module snook_tile_tb;
     wait_until(last);
     if (sched_cycle.size() > 0)
       fail("bench: beats left over");
-    $display("%s: %0d windows out, %0d beats, %0d credit pulses, %0d cycles", test_name, windows_out, beats_sent, credits_seen, cyc);
+    $display("%s: %0d windows out, %0d beats, %0d credit pulses, %0d windows waited, %0d cycles", test_name, windows_out,
+             beats_sent, credits_seen, windows_waited, cyc);
     $display("FIGURE cycles %0d", cyc);
     if (windows_out == 0)
       fail("no window came out");
@@ -464,6 +495,57 @@ module snook_tile_tb;
     end
   endtask
 
+  task automatic run_tap_sweep();
+    for (int k = 0; k < SWEEP; k++) begin
+      keep_planned(3 * SPACING);
+      plan_window(k % 3, 0, 0, 0, POOL + k);
+    end
+  endtask
+
+  // windows that complete before the previous forward pass ends, with a reset now and then while one waits
+  task automatic run_burst();
+    int c;
+    int wait_cycles;
+    for (int k = 0; k < 150; k++) begin
+      keep_planned(3 * SPACING);
+      case (k % 6)
+        0, 1: plan_window(BURST, 0, 0);
+        2: plan_window(PACKED, -rnd_range(1, SPACING), 0);
+        3: plan_window(EARLY, -1, 0);
+        4: plan_window(PACKED, -rnd_range(1, 20), 0, 1 + k % 2);
+        default: plan_window(EARLY, 0, rnd_range(0, 8));
+      endcase
+      c = sched_cycle[$];
+      wait_cycles = plan_last_c - c;
+      if (k % 25 == 24 && wait_cycles > 0) begin
+        wait_until(c - 3);
+        plan_reset(c + rnd_range(0, wait_cycles), 1 + k % 2);
+        plan_window(BURST, 0, 0);
+        plan_window(BURST, 0, 0);
+      end
+    end
+  endtask
+
+  // one-cycle resets across the life of a window, in the forward pass, while the store is written, in the
+  // backward pass and while the LLRs leave, each followed by windows sent as early as the tile allows
+  task automatic run_short_reset();
+    int c;
+    int offset;
+    for (int k = 0; k < 48; k++) begin
+      plan_window((k % 2 == 0) ? EARLY : PACKED, 0, 0);
+      c = plan_last_c;
+      offset = 2 + (k * 7) % (OUT_LAST + 4);
+      wait_until(c + offset - 3);
+      plan_reset(c + offset, (k % 8 == 7) ? 2 : 1);
+      plan_window(BURST, 0, 0);
+      plan_window(BURST, 0, 0);
+      plan_window(PACKED, 0, 0);
+      keep_planned(SPACING);
+    end
+    for (int k = 0; k < 4; k++)
+      plan_window(BURST, 0, 0);
+  endtask
+
   initial begin
     #(200000.0);
     $display("BENCH FAIL watchdog: the run did not finish");
@@ -487,6 +569,9 @@ module snook_tile_tb;
       "restart": run_restart();
       "reset": run_reset();
       "credit_edge": run_credit_edge();
+      "tap_sweep": run_tap_sweep();
+      "burst": run_burst();
+      "short_reset": run_short_reset();
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
     finish_run();
