@@ -22,18 +22,18 @@ vectors-check:
 
 # function checks of the sign-off command
 bench-tile:
-	signoff run signoff/snook_tile.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff-bench/snook_tile
+	signoff run signoff/snook_tile.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,goals --out build/signoff-bench/snook_tile
 
 bench-top:
-	signoff run signoff/snook_sod.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff-bench/snook_sod
+	signoff run signoff/snook_sod.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,goals --out build/signoff-bench/snook_sod
 
 bench: bench-tile bench-top
 
 mutants-tile:
-	signoff run signoff/snook_tile.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff-mutants/snook_tile
+	signoff run signoff/snook_tile.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,goals,mutants --out build/signoff-mutants/snook_tile
 
 mutants-top:
-	signoff run signoff/snook_sod.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff-mutants/snook_sod
+	signoff run signoff/snook_sod.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,goals,mutants --out build/signoff-mutants/snook_sod
 
 mutants: mutants-tile mutants-top
 
