@@ -1,0 +1,91 @@
+# core clock
+create_clock -name core_clk -period 1111 [get_ports core_clk]
+set_clock_uncertainty -setup 33 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# register port clock
+create_clock -name cfg_clk -period 10000 [get_ports cfg_clk]
+set_clock_uncertainty -setup 33 [get_clocks cfg_clk]
+set_clock_uncertainty -hold 8 [get_clocks cfg_clk]
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# test controls
+# both are held low in functional operation
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports {core_clk cfg_clk}]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [get_ports {core_rst_n cfg_rst_n}]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [get_ports {smp_valid smp_first smp_data*}]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [get_ports {reg_req reg_write reg_addr* reg_wdata*}]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [get_ports {scan_en test_mode scan_in*}]
+set_load 4 [get_ports smp_ready]
+set_load 10 [get_ports {llr_valid* llr_tag* llr_pos* llr_data*}]
+set_load 10 [get_ports {reg_ack reg_rdata*}]
+set_load 10 [get_ports scan_out*]
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival core_clk]
+set cfg [at_mean_arrival cfg_clk]
+
+# sample port
+set_input_delay {*}$core -max 450 [get_ports {smp_valid smp_first smp_data*}]
+set_input_delay {*}$core -min 0 [get_ports {smp_valid smp_first smp_data*}]
+set_output_delay {*}$core -max 450 [get_ports smp_ready]
+set_output_delay {*}$core -min 0 [get_ports smp_ready]
+
+# soft output
+set_output_delay {*}$core -max 560 [get_ports {llr_valid* llr_tag* llr_pos* llr_data*}]
+set_output_delay {*}$core -min 0 [get_ports {llr_valid* llr_tag* llr_pos* llr_data*}]
+
+# register port
+set_input_delay {*}$cfg -max 4500 [get_ports {reg_req reg_write reg_addr* reg_wdata*}]
+set_input_delay {*}$cfg -min 0 [get_ports {reg_req reg_write reg_addr* reg_wdata*}]
+set_output_delay {*}$cfg -max 4500 [get_ports {reg_ack reg_rdata*}]
+set_output_delay {*}$cfg -min 0 [get_ports {reg_ack reg_rdata*}]
+
+# resets
+# Each reset is asynchronous and meets only the first stage of its own
+# two-flop synchronizer, so it is bounded by one core period instead of timed
+# against a clock edge. The zero input delay only names the domain.
+set_input_delay -clock core_clk 0 [get_ports core_rst_n]
+set_input_delay -clock cfg_clk 0 [get_ports cfg_rst_n]
+set_max_delay 1111 -ignore_clock_latency -from [get_ports {core_rst_n cfg_rst_n}]
+set_false_path -hold -from [get_ports {core_rst_n cfg_rst_n}]
+
+# clock crossings
+# The register port hands requests and acknowledges between the asynchronous
+# clocks by a four-phase handshake through two-flop synchronizers, with address
+# and data held stable meanwhile. Each crossing is bounded by one core period,
+# so that held data settles before its qualifier leaves the synchronizer.
+set_max_delay 1111 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks core_clk]
+set_max_delay 1111 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks cfg_clk]
+set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks cfg_clk]
+
+# scan ports
+# Chains 0 to 33 are on core_clk and pass through to the tiles, which budget
+# 400 ps in and 500 ps out at their own pins, so the top's pins get 200 and
+# 300 ps and the wiring the rest. Chain 34 holds the cfg_clk flops.
+set core_chains {}
+for {set chain 0} {$chain < 34} {incr chain} {
+  lappend core_chains $chain
+}
+set core_scan_in [get_ports [lmap chain $core_chains {format {scan_in[%d]} $chain}]]
+set core_scan_out [get_ports [lmap chain $core_chains {format {scan_out[%d]} $chain}]]
+set_input_delay {*}$core -max 200 [get_ports {scan_en test_mode}]
+set_input_delay {*}$core -min 0 [get_ports {scan_en test_mode}]
+set_input_delay {*}$core -max 200 $core_scan_in
+set_input_delay {*}$core -min 0 $core_scan_in
+set_output_delay {*}$core -max 300 $core_scan_out
+set_output_delay {*}$core -min 0 $core_scan_out
+set_input_delay {*}$cfg -max 200 [get_ports {scan_in[34]}]
+set_input_delay {*}$cfg -min 0 [get_ports {scan_in[34]}]
+set_output_delay {*}$cfg -max 300 [get_ports {scan_out[34]}]
+set_output_delay {*}$cfg -min 0 [get_ports {scan_out[34]}]

@@ -1,0 +1,54 @@
+# core clock
+create_clock -name core_clk -period 1111 [get_ports core_clk]
+set_clock_uncertainty -setup 33 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# test controls
+# both are held low in functional operation
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports core_clk]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports {rst_n win_data* win_beat* win_tap* win_scale* win_write}]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [get_ports {scan_en test_mode scan_in*}]
+set_load 10 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival core_clk]
+
+# window bus
+# The column register at the foot of the tile column drives the bus over up to
+# 300 um of M7 to the top row: about 60 ps clock to output, 180 ps of repeated
+# wire and 60 ps of skew and derate at the slow corner, so the bus is budgeted
+# 400 ps and the tile keeps 678 ps to its input register.
+set_input_delay {*}$core -max 400 [get_ports {win_data* win_beat* win_tap* win_scale* win_write}]
+set_input_delay {*}$core -min 0 [get_ports {win_data* win_beat* win_tap* win_scale* win_write}]
+
+# credit and slot
+# Both are registered in the tile and travel the same 300 um back to the south
+# strip, where the credit is registered at the column foot and the slot in the
+# merge rank. The top gets 500 ps for the wire and the setup, the tile 578 ps
+# from its clock edge to the pin.
+set_output_delay {*}$core -max 500 [get_ports {win_credit out_valid out_tag* out_pos* out_llr*}]
+set_output_delay {*}$core -min 0 [get_ports {win_credit out_valid out_tag* out_pos* out_llr*}]
+
+# reset
+# rst_n comes from the last stage of the top's reset pipeline and is registered
+# once in the tile, so it is budgeted like the window bus.
+set_input_delay {*}$core -max 400 [get_ports rst_n]
+set_input_delay {*}$core -min 0 [get_ports rst_n]
+
+# scan ports
+# They are timed at the functional clock as well, since the scan flops check
+# SI against the clock whatever the level of SE.
+set_input_delay {*}$core -max 400 [get_ports {scan_en test_mode scan_in*}]
+set_input_delay {*}$core -min 0 [get_ports {scan_en test_mode scan_in*}]
+set_output_delay {*}$core -max 500 [get_ports scan_out*]
+set_output_delay {*}$core -min 0 [get_ports scan_out*]

@@ -1,0 +1,25 @@
+# One corner a session: with several loaded, every view gets the slow
+# corner's clock to output, which hides hold at the top.
+source $::env(SCRIPTS_DIR)/util.tcl
+set corner $::env(ABSTRACT_CORNER)
+foreach lib $::env([string toupper $corner]_LIB_FILES) {
+  read_liberty $lib
+}
+read_db $::env(RESULTS_DIR)/$::env(ABSTRACT_SOURCE).odb
+
+# write_timing_model counts a port's driving cell into every arc, so the
+# views are written from the constraints without drivers
+rename set_driving_cell set_driving_cell_kept
+proc set_driving_cell {args} {}
+read_sdc $::env(SDC_FILE)
+rename set_driving_cell {}
+rename set_driving_cell_kept set_driving_cell
+
+source $::env(SET_RC_TCL)
+estimate_parasitics -placement
+set_clock_latency -source 0 [all_clocks]
+
+write_timing_model -library_name $::env(DESIGN_NAME)_$corner $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
+if {$corner == "slow"} {
+  write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
+}

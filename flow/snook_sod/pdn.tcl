@@ -1,0 +1,27 @@
+# global connections
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# strips and mesh
+# Rails on M1 and M2 and straps on M5 feed the strips' cells, and the M8 and
+# M9 mesh covers the whole die. Over the tiles only the mesh runs.
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 17.28 -offset 2.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 17.28 -offset 2.0
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# tiles
+# The tiles' M6 straps run the same way as M8, so they are joined where the
+# M9 straps cross them, through stacked vias.
+define_pdn_grid -name tiles -macro -cells $::env(TILE_MASTER) -voltage_domains CORE \
+  -halo {3.0 3.0 3.0 3.0}
+add_pdn_connect -grid tiles -layers {M6 M9} -cut_pitch {0.34 0.08}
