@@ -1,2 +1,27 @@
 include = "signoff/snook_sod.limits.toml"
 design = "designs/snook_sod.json"
+
+[files]
+synth = "build/flow/results/asap7/snook_sod/base/1_2_yosys.v"
+odb = "build/flow/results/asap7/snook_sod/base/6_final.odb"
+gds = "build/flow/results/asap7/snook_sod/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/snook_sod_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/snook_sod_shift.sdc"]
+
+[[macro]]
+name = "snook_tile"
+lef = "build/flow/results/asap7/snook_tile/base/snook_tile.lef"
+gds = "build/flow/results/asap7/snook_tile/base/6_final.gds"
+lib = { slow = "build/flow/results/asap7/snook_tile/base/snook_tile_slow.lib", fast = "build/flow/results/asap7/snook_tile/base/snook_tile_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "the top's own scan chains are stitched by the flow after synthesis"
