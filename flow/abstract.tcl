@@ -2,7 +2,8 @@
 # corner's clock to output, which hides hold at the top.
 source $::env(SCRIPTS_DIR)/util.tcl
 set corner $::env(ABSTRACT_CORNER)
-foreach lib $::env([string toupper $corner]_LIB_FILES) {
+set corner_libs [dict get {slow SLOW_LIB_FILES fast FAST_LIB_FILES typical TC_NLDM_LIB_FILES} $corner]
+foreach lib $::env($corner_libs) {
   read_liberty $lib
 }
 read_db $::env(RESULTS_DIR)/$::env(ABSTRACT_SOURCE).odb

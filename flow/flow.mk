@@ -74,6 +74,7 @@ $(TILE_STAMPS)/abstract.sha256: $(TILE_RESULTS)/3_place.odb $(TILE_REPORTS)/3_pl
 $(TILE_RESULTS)/snook_tile.lef: $(TILE_STAMPS)/abstract.sha256
 	$(call flow_run,snook_tile,flow/abstract.tcl,3_8_abstract_slow) ABSTRACT_CORNER=slow ABSTRACT_SOURCE=3_place
 	$(call flow_run,snook_tile,flow/abstract.tcl,3_9_abstract_fast) ABSTRACT_CORNER=fast ABSTRACT_SOURCE=3_place
+	$(call flow_run,snook_tile,flow/abstract.tcl,3_9_abstract_typical) ABSTRACT_CORNER=typical ABSTRACT_SOURCE=3_place
 
 .PHONY: tile-synth tile-floorplan tile-place tile-abstract
 tile-synth: $(TILE_RESULTS)/1_synth.odb
@@ -86,7 +87,7 @@ TOP_RESULTS := $(FLOW_WORK)/results/asap7/snook_sod/base
 TOP_REPORTS := $(FLOW_WORK)/reports/asap7/snook_sod/base
 TOP_STAMPS := $(FLOW_WORK)/stamps/snook_sod
 TOP_SDC := flow/snook_sod/flow.sdc constraints/snook_sod_func.sdc constraints/snook_sod_shift.sdc
-TOP_SETTINGS := flow/snook_sod/config.mk flow/snook_sod/pdn.tcl $(TOP_SDC)
+TOP_SETTINGS := flow/snook_sod/config.mk flow/snook_sod/pdn.tcl flow/snook_sod/pre_detail_place.tcl $(TOP_SDC)
 TILE_VIEWS := $(addprefix $(TILE_RESULTS)/,snook_tile.lef snook_tile_slow.lib snook_tile_fast.lib)
 
 $(TOP_STAMPS)/synth.sha256: $(TILE_RESULTS)/snook_tile.lef FORCE
@@ -138,3 +139,8 @@ floorplan-check-top: $(TOP_REPORTS)/3_place_check.txt
 
 .PHONY: FORCE
 FORCE:
+
+# soft-output budget at the pin with the output rank's insertion limit
+.PHONY: output-budget-check
+output-budget-check: $(TOP_RESULTS)/3_place.odb
+	$(call flow_run,snook_sod,flow/check_output_budget.tcl,3_8_output_budget) INSERTION_LIMIT_PS=250 BALANCED_INSERTION_PS=410

@@ -18,7 +18,7 @@ sdc = ["constraints/snook_sod_shift.sdc"]
 name = "snook_tile"
 lef = "build/flow/results/asap7/snook_tile/base/snook_tile.lef"
 gds = "build/flow/results/asap7/snook_tile/base/6_final.gds"
-lib = { slow = "build/flow/results/asap7/snook_tile/base/snook_tile_slow.lib", fast = "build/flow/results/asap7/snook_tile/base/snook_tile_fast.lib" }
+lib = { slow = "build/flow/results/asap7/snook_tile/base/snook_tile_slow.lib", typical = "build/flow/results/asap7/snook_tile/base/snook_tile_typical.lib", fast = "build/flow/results/asap7/snook_tile/base/snook_tile_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -51,6 +51,6 @@ export MAX_ROUTING_LAYER = M7
 # placement
 export PLACE_DENSITY = 0.66
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
-export PRE_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/guide_cells.tcl
+export PRE_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/snook_sod/pre_detail_place.tcl
 export SCAN_CHAINS = core_clk {32 33} cfg_clk {34}
 export SCAN_BAND_WIDTH = 6
