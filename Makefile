@@ -2,8 +2,8 @@ SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF_JOBS ?= 4
 
-.PHONY: all test model-test vectors vectors-check bench bench-tile bench-top \
-        mutants mutants-tile mutants-top early ci signoff clean
+.PHONY: all model-test vectors vectors-check bench bench-tile bench-top \
+        mutants mutants-tile mutants-top early early-tile early-top ci ci-flow clean
 
 all: bench
 
@@ -38,6 +38,28 @@ mutants-top:
 mutants: mutants-tile mutants-top
 
 -include flow/flow.mk
+
+# early sign-off: constraints and taps before routing
+early-tile: $(TILE_RESULTS)/3_place.odb
+	signoff run signoff/snook_tile.toml -j $(SIGNOFF_JOBS) --early $(TILE_RESULTS)/3_place.odb --out build/signoff-early/snook_tile
+
+early-top: $(TOP_RESULTS)/3_place.odb
+	signoff run signoff/snook_sod.toml -j $(SIGNOFF_JOBS) --early $(TOP_RESULTS)/3_place.odb --out build/signoff-early/snook_sod
+
+early: early-tile early-top
+
+# the flow lane of CI
+ci-flow:
+	$(MAKE) tile-place
+	$(MAKE) floorplan-check-tile
+	$(MAKE) early-tile
+	$(MAKE) top-place
+	$(MAKE) floorplan-check-top
+	$(MAKE) early-top
+	$(MAKE) output-budget-check
+
+ci:
+	bash scripts/ci_lanes.sh
 
 clean:
 	rm -rf build/*
