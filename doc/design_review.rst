@@ -118,10 +118,11 @@ the implementation, the status says so.
      - A separate output rank, fed by the balanced merge rank, sits on an
        early branch of the clock tree with an insertion limit of 250 ps at
        the slow corner.
-     - RTL output rank in ``snook_merge``; placed timing of ``llr_*`` with
-       the output rank's clock latency set to the limit and to the balanced
-       value (see the run records); the clock tree itself is built in the
-       first full pass.
+     - RTL output rank in ``snook_merge``; ``make output-budget-check`` on
+       the placed top adds the insertion to the ``llr_*`` paths: +39.4 ps at
+       the 250 ps limit, -128.6 ps if the rank were balanced with the tiles
+       (about 410 ps). The early branch itself is built with the clock tree,
+       not yet.
    * - C3
      - The handshake at ``reg_req`` and ``reg_ack`` was not defined. A pulse
        acknowledge with a four-phase master runs a STATUS clear twice and

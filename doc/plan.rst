@@ -293,11 +293,55 @@ and the core registers enter reset two edges after the synchronizer and are
 released one cycle after the last tile. ``cfg_rst_n`` is synchronized by two
 ``cfg_clk`` flip-flops and resets only the register port's ``cfg_clk`` logic.
 
+Floorplan
+---------
+
+The tile is wider than tall. The forward branch-metric and add-compare-select
+units sit in the west, the sample banks west of the middle with the window
+control under them, the forward store in the middle, the backward
+add-compare-select unit above it, and the backward branch-metric unit and
+LLR unit in the east. The window-bus pins are on the south edge under the
+banks, the slot pins on the south edge under the LLR unit, and the clock,
+reset and scan pins at the middle of the north edge. Signals route on M1 to
+M6.
+
+The tile's size follows from its synthesis. At ``WINDOW_LEN`` 64 the placed
+tile holds about 24,100 cells of 3,820 um2, so a utilization of 56% at the
+floorplan gives a core of 94.6 x 73.4 um and an outline of 96.8 x 75.6 um,
+which is 56 sites wide and 280 rows high plus the margins.
+
+The top is a 4 x 4 array of tiles. Tile i sits in column i div 4 and row
+i mod 4 from the south. Tile origins lie on a grid of 1.728 um in x (the
+least common multiple of the 0.054 um site and the 0.048 um M5 and 0.064 um
+M7 pitches) and 8.64 um in y (row height 0.27 um, M4 0.048 um, M6 0.064 um),
+so every tile's pins fall on the top's tracks. With the tile outline above,
+the channels are 5.18 um between columns and 10.80 um between rows, both
+within the 12 um limit. A strip along the south edge holds the sample
+registers, the dealer, the core registers, the column registers and the
+merge and output ranks. The core registers sit there because the dealer
+reads TAP and SCALE and sets STATUS, and one reset net serves all of them; on
+the first placement, with the core registers in the north strip, that net
+crossed the die twice and missed setup by 191 ps. A strip along the north
+edge holds the register port, the reset synchronizers and the clock entry.
+The outline is 416.4 x 365.6 um, an aspect of 1.14 with the long side south.
+The top routes signals up to M7 and has its power mesh on M8 and M9.
+
+The south edge carries, from west to east, ``smp_valid``, ``smp_ready``,
+``smp_first``, ``smp_data`` from bit 0 to bit 119, and then slots 0 to 15,
+each in the order valid, tag, position and LLR data with the least
+significant bit first. The flops of the output rank are sized to SDFHx3 at
+placement, because they drive the pins from the shortest branch of the tree.
+
+These outlines are the trial netlist's. They are fixed at RTL freeze, which
+has not been declared.
+
 Test
 ----
 
 Every flip-flop is an ASAP7 SDFH scan flip-flop. Chains of about 1,500 flops
 never mix clocks: two chains in each tile, each its own top-level chain, two
-chains of the top's ``core_clk`` flops and one of its ``cfg_clk`` flops. Clock
+chains of the top's ``core_clk`` flops and one of its ``cfg_clk`` flops. The
+tile has 4,688 flops, so its two chains hold 2,344 each, more than the
+planned 1,500; the top's chains hold 812, 811 and 42. Clock
 gates are ICG cells behind the wrapper ``snook_clock_gate``, one for every
 register group with an enable, and ``test_mode`` holds them open.

@@ -1,0 +1,73 @@
+Runs
+====
+
+Each row is a flow run that decided something; its record names the
+commit. Figures are at the slow corner with ideal clocks until the trees are
+built. Hold, overflow and DRC are not measured before routing (n/r).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold
+     - overflow
+     - DRC
+     - cell area (um2)
+     - record
+   * - sizing, L = 48
+     - tile
+     - synthesis
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - 3,290
+     - sizing
+   * - sizing, L = 64
+     - tile
+     - synthesis
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - 3,547
+     - sizing
+   * - place 1
+     - tile
+     - detailed placement
+     - +115.8
+     - 0
+     - n/r
+     - n/r
+     - n/r
+     - 3,817.7
+     - place
+   * - place 1
+     - top
+     - detailed placement
+     - -191.1
+     - -65,225
+     - n/r
+     - n/r
+     - n/r
+     - 944.6
+     - place
+   * - place 2, core registers south, output rank sized
+     - top
+     - detailed placement
+     - +22.3
+     - 0
+     - n/r
+     - n/r
+     - n/r
+     - 956.5
+     - place
+
+Other records: ``bench`` (bench and workload figures), ``mutants`` (mutant
+results and survivors).
