@@ -113,6 +113,10 @@ Checks seen to fail
 -------------------
 
 - The output budget check failed on the first top placement (above).
+- The stage check (``flow/check_stage.tcl``), which CI runs after the
+  floorplan and after placement, failed on the placed tile when an SDC line
+  named a port that does not exist: "[WARNING STA-0366] port 'no_such_port'
+  not found", then "3_place: 1 check failures".
 - The floorplan and scan check (``flow/check_floorplan.py``) failed on the
   tile's floorplan database given as a placed one: "chain 0 has 0 next flops
   after 0 flops" and "4688 scan flops are on no chain".
