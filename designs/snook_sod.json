@@ -72,7 +72,9 @@
   },
   "spec": "doc/interface.rst",
   "model": "model/snook_model.py",
-  "macros": [],
+  "macros": [
+    "snook_tile"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "flow/snook_sod/config.mk",
