@@ -69,5 +69,16 @@ built. Hold, overflow and DRC are not measured before routing (n/r).
      - 956.5
      - place
 
+   * - clock tree, first attempt
+     - tile
+     - clock tree (failed in legalization)
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - cts_probe
+
 Other records: ``bench`` (bench and workload figures), ``mutants`` (mutant
 results and survivors).
