@@ -287,8 +287,9 @@ needs about 110 ps at the slow corner. The merge rank, balanced with the
 tiles, feeds the output rank in one short hop.
 
 ``core_rst_n`` is synchronized by two flip-flops in the north strip and then
-passes through a register pipeline of equal depth (three stages) to every
-tile's ``rst_n``. The dealer, the column registers, the merge and output ranks
+passes through a register pipeline of equal depth (three stages: one in the
+north strip, then one for each column and one for each tile, both in the
+south strip because the channels hold no rows) to every tile's ``rst_n``. The dealer, the column registers, the merge and output ranks
 and the core registers enter reset two edges after the synchronizer and are
 released one cycle after the last tile. ``cfg_rst_n`` is synchronized by two
 ``cfg_clk`` flip-flops and resets only the register port's ``cfg_clk`` logic.

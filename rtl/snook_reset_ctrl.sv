@@ -37,8 +37,9 @@ module snook_reset_ctrl
     north_rst_n <= core_sync_rst_n;
   end
 
-  // keep the copies apart, one at the foot of each column and one beside
-  // each tile, or synthesis merges them
+  // keep the copies apart, one for each column and one for each tile, or
+  // synthesis merges them; both stages sit in the south strip, since the
+  // channels between tiles hold no rows
   for (genvar c = 0; c < NUM_COLUMNS; c++) begin : g_column
     (* keep *)
     always_ff @(posedge core_clk) begin
