@@ -33,7 +33,7 @@ TILE_RESULTS := $(FLOW_WORK)/results/asap7/snook_tile/base
 TILE_REPORTS := $(FLOW_WORK)/reports/asap7/snook_tile/base
 TILE_STAMPS := $(FLOW_WORK)/stamps/snook_tile
 TILE_SDC := flow/snook_tile/flow.sdc constraints/snook_tile_func.sdc constraints/snook_tile_shift.sdc
-TILE_SETTINGS := flow/snook_tile/config.mk flow/snook_tile/pre_detail_place.tcl flow/port_buffers.tcl $(TILE_SDC)
+TILE_SETTINGS := flow/snook_tile/config.mk flow/snook_tile/pre_detail_place.tcl flow/snook_tile/store_padding.tcl flow/port_buffers.tcl $(TILE_SDC)
 
 $(TILE_STAMPS)/synth.sha256: FORCE
 	@$(call flow_stamp,$(call flow_files,snook_tile) $(TILE_SETTINGS) flow/synth_hierarchy.tcl)
@@ -70,7 +70,7 @@ $(TILE_REPORTS)/3_place_check.txt: $(TILE_STAMPS)/place_check.sha256
 	$(call flow_run,snook_tile,flow/report_place.tcl,3_7_place_report) REPORT_SDC=$(CURDIR)/constraints/snook_tile_func.sdc
 
 # tile from the clock tree to GDS
-TILE_FINISH := flow/snook_tile/finish.mk flow/pre_cts.tcl flow/post_cts.tcl flow/snook_tile/post_cts.tcl flow/clock_leaves.tcl
+TILE_FINISH := flow/snook_tile/finish.mk flow/pre_cts.tcl flow/snook_tile/pre_cts.tcl flow/snook_tile/pre_global_route.tcl flow/post_cts.tcl flow/snook_tile/post_cts.tcl flow/clock_leaves.tcl
 
 $(TILE_STAMPS)/cts.sha256: $(TILE_RESULTS)/3_place.odb $(TILE_REPORTS)/3_place_check.txt FORCE
 	@$(call flow_stamp,$< $(TILE_SETTINGS) $(TILE_FINISH))

@@ -54,6 +54,10 @@ export PRE_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/snook_tile/pre_detail_place.t
 export SCAN_CHAINS = core_clk {0 1 2}
 export SCAN_BAND_WIDTH = 6
 
+# The forward store's read logic keeps two free sites at each side, so that
+# its pins spread (flow/snook_tile/store_padding.tcl).
+export STORE_PADDING_SITES = 2
+
 # electrical repair
 # Repair works to 80% of the slew and capacitance limits, so that the margin
 # still holds on the routed parasitics: the first routed tile had 171 pins

@@ -4,3 +4,4 @@ if {[buffer_scan_outputs BUFx4_ASAP7_75t_L] != 3} {
 }
 
 source $::env(PROJECT_ROOT)/flow/guide_cells.tcl
+source $::env(PROJECT_ROOT)/flow/snook_tile/store_padding.tcl
