@@ -14,6 +14,7 @@ flow_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 flow_finish = $(subst /config.mk,/finish.mk,$(call flow_orfs,$(1)))
 
 flow_run = $(call flow_orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/$(2) RUN_LOG_NAME_STEM=$(3)
+flow_finish_run = $(call flow_finish,$(1)) run RUN_SCRIPT=$(CURDIR)/$(2) RUN_LOG_NAME_STEM=$(3)
 
 # A stage reruns when the content of its inputs changes: the stamp is
 # rewritten only when the hash of the files and settings differs.
@@ -87,8 +88,19 @@ $(TILE_RESULTS)/5_1_grt.odb: $(TILE_STAMPS)/grt.sha256
 $(TILE_STAMPS)/route.sha256: $(TILE_RESULTS)/5_1_grt.odb FORCE
 	@$(call flow_stamp,$< $(TILE_SETTINGS) $(TILE_FINISH))
 
-$(TILE_RESULTS)/5_route.odb: $(TILE_STAMPS)/route.sha256
-	$(call flow_finish,snook_tile) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(TILE_RESULTS)/5_2_route.odb: $(TILE_STAMPS)/route.sha256
+	$(call flow_finish,snook_tile) do-5_2_route
+
+# repair on the routed tile
+# The margins are those of repair before routing (20% of the kit's slew and
+# capacitance limits, 10 ps of hold), now against the extracted wires.
+$(TILE_STAMPS)/eco.sha256: $(TILE_RESULTS)/5_2_route.odb FORCE
+	@$(call flow_stamp,$< $(TILE_SETTINGS) $(TILE_FINISH) flow/eco.tcl)
+
+$(TILE_RESULTS)/5_route.odb: $(TILE_STAMPS)/eco.sha256
+	$(call flow_finish_run,snook_tile,flow/eco.tcl,5_4_eco) ECO_SOURCE=5_2_route ECO_SDC=5_1_grt.sdc \
+		ECO_OUTPUT=5_3_fillcell ECO_SLEW_MARGIN=20 ECO_HOLD_MARGIN=10 ECO_BUFFER_PERCENT=2
+	$(call flow_finish,snook_tile) do-5_route do-5_route.sdc
 
 $(TILE_STAMPS)/final.sha256: $(TILE_RESULTS)/5_route.odb FORCE
 	@$(call flow_stamp,$< $(TILE_SETTINGS) $(TILE_FINISH))
@@ -181,8 +193,19 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_STAMPS)/grt.sha256
 $(TOP_STAMPS)/route.sha256: $(TOP_RESULTS)/5_1_grt.odb FORCE
 	@$(call flow_stamp,$< $(TOP_SETTINGS) $(TOP_FINISH))
 
-$(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/route.sha256
-	$(call flow_finish,snook_sod) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(TOP_RESULTS)/5_2_route.odb: $(TOP_STAMPS)/route.sha256
+	$(call flow_finish,snook_sod) do-5_2_route
+
+# repair on the routed top
+# The flow's constraints already hold the pins to 256 ps, 80% of the kit's
+# slew limit, so slew takes no further margin; hold keeps 10 ps.
+$(TOP_STAMPS)/eco.sha256: $(TOP_RESULTS)/5_2_route.odb FORCE
+	@$(call flow_stamp,$< $(TOP_SETTINGS) $(TOP_FINISH) flow/eco.tcl)
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/eco.sha256
+	$(call flow_finish_run,snook_sod,flow/eco.tcl,5_4_eco) ECO_SOURCE=5_2_route ECO_SDC=5_1_grt.sdc \
+		ECO_OUTPUT=5_3_fillcell ECO_SLEW_MARGIN=0 ECO_HOLD_MARGIN=10 ECO_BUFFER_PERCENT=2
+	$(call flow_finish,snook_sod) do-5_route do-5_route.sdc
 
 $(TOP_STAMPS)/final.sha256: $(TOP_RESULTS)/5_route.odb $(TILE_RESULTS)/6_final.gds FORCE
 	@$(call flow_stamp,$< $(TILE_RESULTS)/6_final.gds $(TOP_SETTINGS) $(TOP_FINISH))

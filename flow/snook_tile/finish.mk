@@ -16,8 +16,16 @@ export FLOW_SDC = $(PROJECT_ROOT)/flow/snook_tile/flow.sdc
 # over 23 x 19 um of the crowded register file, read 42 ps at SS on the
 # placement's estimate and 112.6 ps at TT routed. Leaves are held to 16
 # sinks within 15 um.
+#
+# The tree's upper nets took twice the spacing by default. Over the forward
+# store they crossed its 64 gated entry trees, and global routing took the
+# rule off some of them to reduce congestion (GRT-0273), where both routed
+# tiles lost most of their detailed-routing time. The tile's tree takes no
+# wider rule. CTS_ARGS replaces the flow's own flags, so all are given.
 export CTS_CLUSTER_SIZE = 16
 export CTS_CLUSTER_DIAMETER = 15
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+	-sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) -buf_list {$(CTS_BUF_LIST)} -apply_ndr none
 
 # Leaves whose estimated edge at the slow corner is still slower than this,
 # in ps, are split after the tree is built. Sign-off allows 60 ps at TT. At

@@ -1,0 +1,150 @@
+# Repair on the routed database
+# Slew and capacitance are repaired with a margin, and hold at every corner
+# with a margin, on the parasitics extracted from the routed wires, which the
+# repairs before routing only estimated. Cells that the repairs leave as
+# they were stay where they are; new and resized cells are legalized around
+# them, and only the nets whose pins changed are routed again.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(ECO_SOURCE).odb $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+proc eco_parasitics {stem} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/$stem.spef
+  # Each corner reads the file itself: read once, the fast corner kept
+  # estimated wires on some nets.
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/$stem.spef
+  }
+}
+
+proc eco_state {title} {
+  puts "eco: $title"
+  foreach corner $::env(CORNERS) {
+    set scene [sta::find_scene $corner]
+    puts "eco: $title, $corner: setup [format %.1f [expr {1e12 * [sta::worst_slack_scene $scene max]}]] ps,\
+      hold [format %.1f [expr {1e12 * [sta::worst_slack_scene $scene min]}]] ps"
+  }
+  report_check_types -max_slew -max_capacitance -violators
+}
+
+proc eco_pins {block} {
+  set pins [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set list {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+        [$inst getLocation] [$inst getOrient]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend list [$bterm getName]
+    }
+    dict set pins [$net getName] $list
+  }
+  return $pins
+}
+
+# Only new and resized cells move.
+proc eco_legalize {block masters} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+eco_parasitics 5_4_eco_before
+eco_state "routed"
+
+# A clean routed database passes through with its fill only.
+set worst_hold 1.0
+foreach corner $::env(CORNERS) {
+  set worst_hold [expr {min($worst_hold, [sta::worst_slack_scene [sta::find_scene $corner] min])}]
+}
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts "eco: worst hold [format %.1f [expr {1e12 * $worst_hold}]] ps, $electrical slew and capacitance violations"
+if {$worst_hold >= 0 && $electrical == 0} {
+  puts "eco: nothing to repair"
+  filler_placement $::env(FILL_CELLS)
+  check_placement
+  orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).odb
+  write_sdc -no_timestamp $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).sdc
+  exit
+}
+
+set before [eco_pins $block]
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+remove_fillers
+global_route -start_incremental
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
+eco_legalize $block $masters
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent $::env(ECO_BUFFER_PERCENT)
+eco_legalize $block $masters
+check_placement
+
+# Every signal net is routed again from the updated guides. Routed next to
+# the old wires, the changed nets drew some 200,000 violations in the first
+# pass on the routed top, however few nets had changed.
+set after [eco_pins $block]
+set changed 0
+dict for {name pins} $after {
+  if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+    incr changed
+  }
+}
+set added [expr {[llength [$block getInsts]] - [dict size $masters]}]
+puts "eco: $added cells added, $changed nets changed"
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire != "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+detailed_route {*}$route_args
+
+# A routing violation left or a net left open stops the stage.
+set drc [open $::env(REPORTS_DIR)/5_4_eco_drc.rpt]
+set violations [regexp -all {violation type} [read $drc]]
+close $drc
+if {$violations > 0} {
+  error "eco: $violations routing violations left (5_4_eco_drc.rpt)"
+}
+if {![design_is_routed]} {
+  error "eco: nets left open"
+}
+
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
+eco_parasitics 5_4_eco_after
+eco_state "repaired"
+orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).sdc
