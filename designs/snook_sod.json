@@ -67,6 +67,9 @@
       "+test=core_reset",
       "+test=cfg_reset",
       "+test=both_resets",
+      "+test=transfer_cfg_reset",
+      "+test=transfer_core_reset",
+      "+test=crossing_core_reset",
       "+test=reg_protocol",
       "+test=random +seed=1"
     ]

@@ -296,11 +296,28 @@ requirements, added R18 to R27.
        for the next request; a core reset alone leaves a pending request to
        be applied to freshly reset registers.
      - serious
-     - Open. The bench's ``both_resets`` run covers the resets in sequence; a
-       reset of either domain in each cycle of a transfer is not yet in the
-       bench.
-     - Top bench run with each reset alone in every cycle of a transfer (to
-       be added).
+     - Covered. Three bench runs apply one reset alone in every cycle of a
+       read and a write transfer: ``transfer_cfg_reset`` (``cfg_rst_n`` at
+       each cfg edge from the request to an idle port),
+       ``transfer_core_reset`` (``core_rst_n`` once in each cfg cycle) and
+       ``crossing_core_reset`` (``core_rst_n`` at every core cycle while the
+       request and its acknowledge cross). All pass: no stale acknowledge
+       completes the next request, and an access acknowledged before a core
+       reset is not performed again. Minimum-length resets only, and the
+       interrupted transfer is always to TAP.
+     - Top bench runs ``transfer_cfg_reset``, ``transfer_core_reset`` and
+       ``crossing_core_reset``.
+   * - R28
+     - The core's settle after a core reset (15 core cycles) keeps an access
+       whose acknowledge already reached the port from being performed
+       again only while ``cfg_clk`` runs near 100 MHz. With the bench's
+       ``cfg_clk`` period raised, the reset runs passed up to 11.5 ns, and at
+       12 ns an acknowledged write was performed a second time.
+     - minor
+     - Open. The specification gives ``cfg_clk`` as 100 MHz with no
+       tolerance; the integration notes state the period that the port
+       needs.
+     - The bench's reset runs at the stated ``cfg_clk`` period.
    * - R27
      - Inconsistent figures in the plan's Floorplan: the tile's width in
        sites, the utilization of 3,820 um2 in the stated core, a core height

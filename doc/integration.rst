@@ -129,6 +129,13 @@ held low for at least three rising edges of its clock while both clocks run
 (interface specification, Resets). The constraints bound each reset input
 by one core period to its synchronizer.
 
+After a core reset the register port waits 15 core cycles before it takes
+a held request, which keeps an access acknowledged before the reset from
+being performed again only while ``cfg_clk`` stays at 100 MHz. In
+simulation the port behaved correctly up to a ``cfg_clk`` period of 11.5 ns,
+so ``cfg_clk`` must not run slower than 100 MHz by more than 10% while
+``core_rst_n`` can be asserted alone.
+
 The port budgets count from the reference arrival: the mean clock arrival
 at the top's own registers, with the tiles left out, measured from the edge
 at the block's clock pin. The specification's limit puts every register on

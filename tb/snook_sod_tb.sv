@@ -22,6 +22,10 @@ module snook_sod_tb;
   localparam int PORT_SETTLE = 15;
   localparam int ACK_LIMIT = 8;
   localparam int ACK_LIMIT_AFTER_RESET = 12;
+  localparam int FIRST_TAKE_EDGE = 4;
+  localparam int ACK_RETURN_EDGES = 2;
+  localparam int TRANSFER_HOLD = 2;
+  localparam int TRANSFER_EDGES_MAX = 40;
 
   // a STATUS bit is taken as unknown for this many core cycles after its event, because the delay from the
   // transfer to the register is not specified
@@ -892,6 +896,8 @@ module snook_sod_tb;
   int cmd_issued = 0;
   int cmd_done = 0;
   logic [15:0] res_rdata [RECORDS];
+  int res_ack_cfg [RECORDS];
+  int res_ack_core [RECORDS];
   bit res_dropped [RECORDS];
 
   int m_state = M_RESET;
@@ -917,6 +923,18 @@ module snook_sod_tb;
   int next_hold = 0;
   bit next_early = 0;
 
+  function automatic int cfg_in_core(int count);
+    return int'($floor(count * cfg_period / core_period));
+  endfunction
+
+  // a request that the last core reset met was either performed before it, with its acknowledge already on the way
+  // back, or held and performed once after it; the latter is performed 15 cycles after the core leaves reset at the
+  // earliest and its acknowledge crosses a two-flop synchronizer, so the master can't see it before this stamp
+  function automatic bit performed_after_reset(int ack_stamp);
+    return core_release_stamp > core_assert_stamp &&
+           ack_stamp >= core_release_stamp + READY_EDGE + PORT_SETTLE + cfg_in_core(ACK_RETURN_EDGES);
+  endfunction
+
   function automatic void expect_read(logic [7:0] addr, logic [15:0] value);
     int r;
     logic [1:0] may1;
@@ -928,8 +946,8 @@ module snook_sod_tb;
     case (addr)
       ADDR_TAP, ADDR_SCALE: begin
         r = (addr == ADDR_TAP) ? 0 : 1;
-        if (stamp_prev < core_assert_stamp && m_start <= core_assert_stamp && core_assert_stamp > 0) begin
-          // acknowledged before the last core reset
+        if (m_start <= core_assert_stamp && core_assert_stamp > 0 && !performed_after_reset(stamp_now)) begin
+          // performed before the last core reset
           if (value !== 16'(rv_saved[r][0]) && !(rv_saved_both[r] && value === 16'(rv_saved[r][1])))
             fail($sformatf("register %0h read %h before a core reset, expected %h", addr, value, rv_saved[r][0]));
         end else if (stamp_prev >= core_assert_stamp && stamp_prev < core_release_stamp + READY_EDGE) begin
@@ -1070,6 +1088,7 @@ module snook_sod_tb;
     m_release_edge = (cfg_high_idx == 0) ? cfg_cyc : -1;
     m_in_core_reset = !port_live;
     m_acked = 0;
+    res_ack_cfg[m_id % RECORDS] = -1;
     ack_wait = 0;
     if (verbose)
       $display("core cycle %0d: request %0d %s %h data %h", stamp, m_id, m_write ? "write" : "read", m_addr, m_wdata);
@@ -1164,6 +1183,8 @@ module snook_sod_tb;
           if (rose) begin
             on_ack(m_write, m_addr, s_rdata);
             res_rdata[m_id % RECORDS] = s_rdata;
+            res_ack_cfg[m_id % RECORDS] = cfg_cyc;
+            res_ack_core[m_id % RECORDS] = stamp_now;
           end
           if (m_state == M_WAIT_FALL) begin
             on_drop();
@@ -1203,6 +1224,8 @@ module snook_sod_tb;
           m_acked = 1;
           on_ack(m_write, m_addr, s_rdata);
           res_rdata[m_id % RECORDS] = s_rdata;
+          res_ack_cfg[m_id % RECORDS] = cfg_cyc;
+          res_ack_core[m_id % RECORDS] = stamp_now;
           if (m_hold > 0) begin
             m_state = M_HOLD;
             m_hold_left = m_hold;
@@ -1770,6 +1793,241 @@ module snook_sod_tb;
     end
   endtask
 
+  // TAP values that never read back as the same word as SCALE, so that a read answered with another
+  // register's data is seen
+  function automatic logic [TAP_BITS-1:0] distinct_tap(logic [TAP_BITS-1:0] current, bit nonzero);
+    logic [TAP_BITS-1:0] value;
+    do
+      value = taps[rnd_range(0, 3)];
+    while (value == current || (nonzero && value == '0) || value == latest(1));
+    return value;
+  endfunction
+
+  function automatic logic [SCALE_BITS-1:0] distinct_scale(logic [SCALE_BITS-1:0] current);
+    logic [SCALE_BITS-1:0] value;
+    do
+      value = scales[rnd_range(0, 3)];
+    while (value == current || TAP_BITS'(value) == rv_cur[0] || TAP_BITS'(value) == rv_new[0]);
+    return value;
+  endfunction
+
+  int met_before = 0;
+  int met_after = 0;
+  int met_dropped = 0;
+  int met_written = 0;
+
+  // returns at the cfg_clk edge that raises reg_req
+  task automatic raise_tap_transfer(bit write, logic [TAP_BITS-1:0] value, output int id, output string name);
+    if (write) begin
+      id = push_command(1, ADDR_TAP, {11'(rnd()), value}, TRANSFER_HOLD);
+      name = "write";
+    end else begin
+      id = push_command(0, ADDR_TAP, '0, TRANSFER_HOLD);
+      name = "read";
+    end
+    while (cmd_issued <= id)
+      @(cfg_tick);
+  endtask
+
+  // cfg_rst_n alone, sampled low offset + 1 cfg_clk edges after the edge that raises reg_req. A request still in
+  // progress is dropped, and a TAP write that reached the core may have taken effect. The next request goes up in
+  // the first cycle after the release; it is taken at edge 4 at the earliest and its acknowledge returns through a
+  // two-flop synchronizer, so reg_ack is seen at edge 7 at the earliest and edge 13 at the latest, and a stale
+  // acknowledge shows as an earlier reg_ack or as another register's data.
+  task automatic cfg_reset_in_transfer(bit write, int offset, bit next_write, output bit ended);
+    logic [TAP_BITS-1:0] tap_before;
+    logic [TAP_BITS-1:0] tap_written;
+    logic [SCALE_BITS-1:0] scale_before;
+    logic [SCALE_BITS-1:0] scale_written;
+    logic [15:0] value;
+    int met;
+    int id;
+    int release_edge;
+    int seen;
+    int earliest;
+    int latest_edge;
+    string name;
+    string where;
+    resolve_unsure();
+    wait_port_idle();
+    if (latest(0) == latest(1))
+      reg_write_wait(ADDR_SCALE, {12'h0, distinct_scale(latest(1)[SCALE_BITS-1:0])});
+    tap_before = latest(0);
+    scale_before = latest(1)[SCALE_BITS-1:0];
+    tap_written = distinct_tap(tap_before, 0);
+
+    // the transfer that the reset meets
+    raise_tap_transfer(write, tap_written, met, name);
+    where = $sformatf("cfg_rst_n sampled low at cfg_clk edge %0d of a TAP %s", offset + 1, name);
+    wait_cfg(offset);
+    ended = cmd_done > met;
+    cfg_reset(RESET_EDGES);
+    if (res_dropped[met % RECORDS])
+      met_dropped++;
+    else
+      met_before++;
+
+    // the next request
+    release_edge = cfg_cyc + 1;
+    scale_written = distinct_scale(scale_before);
+    if (next_write)
+      id = push_command(1, ADDR_SCALE, {12'(rnd()), scale_written});
+    else
+      id = push_command(0, ADDR_SCALE, '0);
+    wait_command(id);
+    seen = res_ack_cfg[id % RECORDS] - release_edge;
+    earliest = FIRST_TAKE_EDGE + ACK_RETURN_EDGES + 1;
+    latest_edge = ACK_LIMIT_AFTER_RESET + 1;
+    if (res_ack_cfg[id % RECORDS] < 0 || seen < earliest || seen > latest_edge)
+      fail($sformatf("%s: the next request's reg_ack was seen at edge %0d after the release, expected %0d to %0d", where,
+                     seen, earliest, latest_edge));
+    if (next_write) begin
+      reg_read_wait(ADDR_SCALE, value);
+      if (value !== 16'(scale_written))
+        fail($sformatf("%s: SCALE read %h after the next request wrote %h", where, value, 16'(scale_written)));
+    end else if (res_rdata[id % RECORDS] !== 16'(scale_before)) begin
+      fail($sformatf("%s: the next request read SCALE as %h, expected %h", where, res_rdata[id % RECORDS],
+                     16'(scale_before)));
+    end
+
+    // the dropped request, as it left TAP
+    reg_read_wait(ADDR_TAP, value);
+    if (write && value === 16'(tap_written) && res_dropped[met % RECORDS])
+      met_written++;
+    if (value !== 16'(tap_before) && !(write && value === 16'(tap_written)))
+      fail($sformatf("%s: TAP read %h, expected %h%s", where, value, 16'(tap_before),
+                     write ? $sformatf(" or the written %h", 16'(tap_written)) : ""));
+  endtask
+
+  // core_rst_n alone at its minimum length, sampled low delay + 1 core edges after the cfg_clk edge that raises
+  // reg_req. An access whose acknowledge reached the port before the reset is not performed again, so a read
+  // returns TAP as it was and a write is lost with the reset. Any other is held and performed once after the
+  // reset, on the registers at their reset values. The next request reads a register whose value differs from
+  // the last data that the port returned and from a write's zero, so that a stale acknowledge is seen: SCALE,
+  // never written here and 8 after the reset, after a read of TAP, and WINDOW_LENGTH after a write.
+  task automatic core_reset_in_transfer(bit write, int delay, output bit ended);
+    logic [TAP_BITS-1:0] tap_before;
+    logic [TAP_BITS-1:0] tap_written;
+    logic [15:0] value;
+    logic [15:0] want;
+    int id;
+    bit after;
+    string name;
+    string where;
+    string source;
+    resolve_unsure();
+    wait_port_idle();
+    while (!port_live)
+      @(core_tick);
+    tap_before = latest(0);
+    if (!write && tap_before == '0) begin
+      tap_before = distinct_tap(tap_before, 1);
+      reg_write_wait(ADDR_TAP, {11'h0, tap_before});
+    end
+    tap_written = distinct_tap(tap_before, 1);
+
+    // the transfer that the reset meets
+    raise_tap_transfer(write, tap_written, id, name);
+    where = $sformatf("core_rst_n sampled low at core edge %0d of a TAP %s", delay + 1, name);
+    wait_core(delay);
+    ended = cmd_done > id;
+    core_reset(RESET_EDGES);
+    flush_source();
+    push_window();
+    wait_core(1);
+    wait_command(id);
+    after = performed_after_reset(res_ack_core[id % RECORDS]);
+    if (after) begin
+      met_after++;
+      source = "an access after";
+    end else begin
+      met_before++;
+      source = "an access before";
+    end
+    if (verbose)
+      $display("%s: reg_ack seen at core cycle %0d, reset released at %0d, so from %s it", where,
+               res_ack_core[id % RECORDS], core_release_stamp, source);
+    if (!write) begin
+      want = after ? 16'h0000 : 16'(tap_before);
+      if (res_rdata[id % RECORDS] !== want)
+        fail($sformatf("%s: read %h, expected %h as reg_ack came from %s the reset", where, res_rdata[id % RECORDS],
+                       want, source));
+    end
+
+    // the next request
+    if (write) begin
+      reg_read_wait(ADDR_WINDOW_LENGTH, value);
+      if (value !== 16'(L))
+        fail($sformatf("%s: the next request read WINDOW_LENGTH as %h, expected %h", where, value, 16'(L)));
+      reg_read_wait(ADDR_TAP, value);
+      want = after ? 16'(tap_written) : 16'h0000;
+      if (value !== want)
+        fail($sformatf("%s: TAP read %h, expected %h as reg_ack came from %s the reset", where, value, want, source));
+    end else begin
+      reg_read_wait(ADDR_SCALE, value);
+      if (value !== 16'(SCALE_RESET))
+        fail($sformatf("%s: the next request read SCALE as %h, expected %h", where, value, 16'(SCALE_RESET)));
+    end
+  endtask
+
+  // from the edge that raises reg_req on, until the reset meets a port whose transfers have ended
+  task automatic run_transfer_cfg_reset();
+    bit ended [2];
+    int offset;
+    src_mode = SRC_FULL;
+    wait_core(rnd_range(20, 60));
+    ended = '{0, 0};
+    for (offset = 0; !(ended[0] && ended[1]) && offset < TRANSFER_EDGES_MAX; offset++)
+      for (int write = 0; write < 2; write++)
+        cfg_reset_in_transfer(write, offset, (offset + write) % 2 == 1, ended[write]);
+    if (offset == TRANSFER_EDGES_MAX)
+      fail("bench: the register transfer never ended");
+    check_registers();
+    wait_core(LAST_OUT);
+    $display("%s: %0d transfers met by cfg_rst_n, %0d dropped (%0d writes of them took effect) and %0d acknowledged before it",
+             test_name, met_dropped + met_before, met_dropped, met_written, met_before);
+  endtask
+
+  task automatic report_core_points();
+    $display("%s: %0d transfers met by core_rst_n, %0d acknowledged from before it and %0d performed after it",
+             test_name, met_before + met_after, met_before, met_after);
+  endtask
+
+  // one core cycle in each cfg_clk cycle of the transfer, a different one for each edge and direction, until the
+  // reset meets a port whose transfers have ended
+  task automatic run_transfer_core_reset();
+    bit ended [2];
+    int ratio;
+    int edge_index;
+    ratio = cfg_in_core(1);
+    src_mode = SRC_FULL;
+    wait_core(rnd_range(20, 60));
+    ended = '{0, 0};
+    for (edge_index = 0; !(ended[0] && ended[1]) && edge_index < TRANSFER_EDGES_MAX; edge_index++)
+      for (int write = 0; write < 2; write++)
+        core_reset_in_transfer(write, cfg_in_core(edge_index) + (4 * edge_index + 5 * write) % ratio, ended[write]);
+    if (edge_index == TRANSFER_EDGES_MAX)
+      fail("bench: the register transfer never ended");
+    check_registers();
+    wait_core(LAST_OUT);
+    report_core_points();
+  endtask
+
+  // every core cycle from the first cfg_clk edge that can take the request to the second after it, in which the
+  // acknowledge crosses back, reads and writes in turn
+  task automatic run_crossing_core_reset();
+    bit ended;
+    int ratio;
+    ratio = cfg_in_core(1);
+    src_mode = SRC_FULL;
+    wait_core(rnd_range(20, 60));
+    for (int delay = ratio; delay < 3 * ratio; delay++)
+      core_reset_in_transfer(delay % 2, delay, ended);
+    check_registers();
+    wait_core(LAST_OUT);
+    report_core_points();
+  endtask
+
   task automatic run_reg_protocol();
     logic [15:0] value;
     int id;
@@ -1918,7 +2176,7 @@ module snook_sod_tb;
     if (rng_state == 0)
       rng_state = 32'h1;
     cfg_phase = 0.5 + 0.1 * rnd_range(0, 90);
-    if (test_name == "cfg_reset" || test_name == "random")
+    if (test_name == "cfg_reset" || test_name == "transfer_cfg_reset" || test_name == "random")
       cfg_period = 10.037;
     foreach (credits[i]) credits[i] = 2;
     foreach (st_hist_val[i]) st_hist_val[i] = '0;
@@ -1949,6 +2207,9 @@ module snook_sod_tb;
       "core_reset": run_core_reset();
       "cfg_reset": run_cfg_reset();
       "both_resets": run_both_resets();
+      "transfer_cfg_reset": run_transfer_cfg_reset();
+      "transfer_core_reset": run_transfer_core_reset();
+      "crossing_core_reset": run_crossing_core_reset();
       "reg_protocol": run_reg_protocol();
       "random": run_random();
       default: fail($sformatf("unknown test '%s'", test_name));
