@@ -67,10 +67,16 @@ proc eco_legalize {block masters} {
   }
 }
 
+# Extraction rewrites the routed wires and drops the router's patches, so
+# each database is written before its parasitics are extracted. A clean
+# routed database passes through with its fill only.
+filler_placement $::env(FILL_CELLS)
+check_placement
+orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).sdc
+
 eco_parasitics 5_4_eco_before
 eco_state "routed"
-
-# A clean routed database passes through with its fill only.
 set worst_hold 1.0
 foreach corner $::env(CORNERS) {
   set worst_hold [expr {min($worst_hold, [sta::worst_slack_scene [sta::find_scene $corner] min])}]
@@ -79,10 +85,6 @@ set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_vi
 puts "eco: worst hold [format %.1f [expr {1e12 * $worst_hold}]] ps, $electrical slew and capacitance violations"
 if {$worst_hold >= 0 && $electrical == 0} {
   puts "eco: nothing to repair"
-  filler_placement $::env(FILL_CELLS)
-  check_placement
-  orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).odb
-  write_sdc -no_timestamp $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).sdc
   exit
 }
 
@@ -143,8 +145,8 @@ if {![design_is_routed]} {
 filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
+orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).sdc
 
 eco_parasitics 5_4_eco_after
 eco_state "repaired"
-orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).sdc
