@@ -82,8 +82,17 @@ foreach corner $::env(CORNERS) {
   set worst_hold [expr {min($worst_hold, [sta::worst_slack_scene [sta::find_scene $corner] min])}]
 }
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-puts "eco: worst hold [format %.1f [expr {1e12 * $worst_hold}]] ps, $electrical slew and capacitance violations"
-if {$worst_hold >= 0 && $electrical == 0} {
+set slow_clock_pins 0
+if {[info exists ::env(ECO_CLOCK_SLEW)]} {
+  foreach pin [get_pins -hierarchical */CLK] {
+    if {[get_property $pin slew_max] > $::env(ECO_CLOCK_SLEW)} {
+      incr slow_clock_pins
+    }
+  }
+}
+puts "eco: worst hold [format %.1f [expr {1e12 * $worst_hold}]] ps, $electrical slew and capacitance violations,\
+  $slow_clock_pins clock pins over [expr {[info exists ::env(ECO_CLOCK_SLEW)] ? $::env(ECO_CLOCK_SLEW) : "no"}] ps"
+if {$worst_hold >= 0 && $electrical == 0 && $slow_clock_pins == 0} {
   puts "eco: nothing to repair"
   exit
 }
@@ -96,6 +105,13 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
+
+# Leaves whose routed edge is still slow get a copy of their driver for
+# their far half, once, on the extracted wires.
+if {$slow_clock_pins > 0} {
+  source $::env(PROJECT_ROOT)/flow/clock_leaves.tcl
+  puts "eco: [split_clock_leaves $::env(ECO_CLOCK_SLEW)] clock leaves split"
+}
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
 eco_legalize $block $masters
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent $::env(ECO_BUFFER_PERCENT)

@@ -93,13 +93,16 @@ $(TILE_RESULTS)/5_2_route.odb: $(TILE_STAMPS)/route.sha256
 
 # repair on the routed tile
 # The margins are those of repair before routing (20% of the kit's slew and
-# capacitance limits, 10 ps of hold), now against the extracted wires.
+# capacitance limits, 10 ps of hold), now against the extracted wires. A
+# clock leaf over 60 ps at the slow corner is split: sign-off allows 60 ps at
+# TT, and the store's leaves of the third routed tile read 74 ps at SS and
+# 66.8 ps at TT.
 $(TILE_STAMPS)/eco.sha256: $(TILE_RESULTS)/5_2_route.odb FORCE
 	@$(call flow_stamp,$< $(TILE_SETTINGS) $(TILE_FINISH) flow/eco.tcl)
 
 $(TILE_RESULTS)/5_route.odb: $(TILE_STAMPS)/eco.sha256
 	$(call flow_finish_run,snook_tile,flow/eco.tcl,5_4_eco) ECO_SOURCE=5_2_route ECO_SDC=5_1_grt.sdc \
-		ECO_OUTPUT=5_3_fillcell ECO_SLEW_MARGIN=20 ECO_HOLD_MARGIN=10 ECO_BUFFER_PERCENT=2
+		ECO_OUTPUT=5_3_fillcell ECO_SLEW_MARGIN=20 ECO_HOLD_MARGIN=10 ECO_BUFFER_PERCENT=2 ECO_CLOCK_SLEW=60
 	$(call flow_finish,snook_tile) do-5_route do-5_route.sdc
 
 $(TILE_STAMPS)/final.sha256: $(TILE_RESULTS)/5_route.odb FORCE
