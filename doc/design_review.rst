@@ -154,9 +154,10 @@ requirements, added R18 to R27.
        at 41% and M3 at 53%, and at least 72 minutes went after 19
        violations were left.
      - minor
-     - The router's log is read by phase first (pin access, each iteration
-       with its violations, the final steps), the cause is fixed, and each
-       phase gets a budget.
+     - Closed. Read by phase, the router's violations had the store entries'
+       clock nets as sources, whose upper nets took twice the spacing. With
+       the tile's tree at the default rule, detailed routing took 11 min
+       12 s (4 h 16 min before) and left no violation.
      - Tile route record with the time of each phase before and after.
    * - R14
      - The tile's views carry no slew limit on their pins, so repair never

@@ -395,6 +395,14 @@ hold at most 16 flops within 15 um, and a leaf whose edge still reads over
 gate included, for its far half. Electrical repair works to 80% of the slew
 and load limits, which leaves room for the routed parasitics.
 
+Each of the forward store's 64 entries has its own clock gate, and since
+synthesis arranges the entries by bit, every entry's clock net spans the
+store. The tile's tree therefore uses the default width and spacing on all
+its nets: with the wider rule on the entries' upper nets the store's wiring
+crowded M2 to M5 and detailed routing took over four hours. The store's
+combinational cells keep two free sites at each side through every
+legalization.
+
 The top is a 4 x 4 array of tiles. Tile i sits in column i div 4 and row
 i mod 4 from the south. Tile origins lie on a grid of 1.728 um in x (the
 least common multiple of the 0.054 um site and the 0.048 um M5 and 0.064 um

@@ -113,3 +113,86 @@ padding of their own, or give the store's fence room for them, and judge it
 at global route by the pin density of that area and by iteration 1's time.
 The budget stays pin access 2 min, iteration 0 20 min, iterations 1 to 6
 together 50 min and the rest 15 min.
+
+Third run
+---------
+
+The third run (flow of commit 62eec51, eight threads) looked at the
+violations of the second instead of the cells. Of the 110 left in the store
+after iteration 5, most had a clock net as one of their sources:
+
+.. code-block:: text
+
+   violation type: Short
+     srcs: net:clknet_0_u_regfile\/g_entry\[8\].entry_clk net:clknet_leaf_15_core_clk
+     bbox = (49.5220, 27.3060) - (49.5590, 27.3240) on Layer M2
+
+Each of the store's 64 entries has a clock gate of its own, and the tree
+builder gives each gate a root and two leaf buffers for the entry's 28
+registers. Synthesis lays the entries out by bit, so every entry's clock
+spans the store, and the tree's upper nets took twice the spacing by
+default. The global router of the padded run (commit 52c2f66) reported
+taking that rule off entry roots to reduce congestion:
+
+.. code-block:: text
+
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_u_regfile\/g_entry\[52\].entry_clk
+
+The tile's tree now takes no wider rule (``-apply_ndr none``), and the
+store's combinational cells keep two free sites at each side through every
+legalization (commit 52c2f66). The placement with the padding alone read
+the same in 4 um bins over the store after the tree (14.5 signal pins per um2 against
+14.9, cell density 0.80), so the padding is kept as a minor aid and the
+rule is the fix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - second run (fafcba2)
+     - third run (62eec51)
+   * - global route: M2 / M3 use, wire
+     - 49% / 60%, 254.6 mm
+     - 44% / 55%, 234.0 mm
+   * - hold endpoints and buffers at global route
+     - 418 buffers
+     - 38 and 38
+   * - pin access
+     - 2 min 00 s
+     - 1 min 21 s
+   * - iteration 0
+     - 18 min 29 s, 16,149 violations
+     - 3 min 40 s, 12,404
+   * - iterations 1 and 2
+     - 30 min 42 s, 25 min 52 s; 3,301, 2,873
+     - 2 min 54 s, 2 min 26 s; 2,102, 2,024
+   * - iteration 3
+     - n/r
+     - 1 min 01 s, 93
+   * - detailed routing in all
+     - 4 h 16 min
+     - 11 min 12 s, no violation left
+
+The routed tile's own extraction read setup +110.2 ps at the slow corner
+and hold +24.0 ps (slow) and +4.8 ps (fast), with no slew or load
+violation. Sign-off then failed two checks. LVS found five M2 stubs of the
+database missing from the GDS, because the routed-database stage had
+extracted parasitics before writing the database, and extraction rewrites
+the routed wires. The stage now writes each database first. The clock check
+found 5 store flops at 66.8 ps at TT against 60 ps, on leaves that read up
+to 74 ps at SS once routed. The routed-database stage now splits every leaf
+over 60 ps at the slow corner on the extracted wires:
+
+.. code-block:: text
+
+   eco: worst hold 4.8 ps, 0 slew and capacitance violations, 41 clock pins over 60 ps
+   eco: 8 clock leaves split
+   eco: repaired, slow: setup 121.5 ps, hold 27.5 ps
+   eco: repaired, fast: setup 304.7 ps, hold 5.7 ps
+
+With the copies, 19 repeaters and 38 hold buffers placed among the fixed
+cells, every signal net was routed again from the updated guides in
+11 min 08 s with no violation left. Routing only the changed nets beside
+the old wires was tried first on the routed top and drew some 200,000
+violations in the first pass. The tile of flow commit 57ffb13 passes every
+sign-off check (``runs/signoff.rst``).
