@@ -93,6 +93,11 @@ Placement
      - repair to 80% of the limits leaves margin for the routed parasitics;
        the first routed tile, repaired to the limits, had 171 pins over
        320 ps at SS
+   * - ``STORE_PADDING_SITES``
+     - tile 2
+     - the forward store's combinational cells keep two free sites at each
+       side whenever the legalizer runs (placement, clock tree, global
+       route), where the store's pins crowd (``flow/snook_tile/store_padding.tcl``)
 
 Clock tree
 ----------
@@ -119,6 +124,11 @@ Clock tree
      - tile 16 sinks, 15 um
      - the builder clustered leaves by load alone, and a register-file
        leaf over 23 x 19 um read 112.6 ps at TT routed
+   * - ``CTS_ARGS``
+     - tile: the flags above and ``-apply_ndr none``
+     - the store's 64 gated entry trees span the store, and with the wider
+       rule on their upper nets detailed routing took over four hours
+       (11 minutes without it)
    * - ``CLOCK_LEAF_SLEW``
      - tile 45 ps, top 50 ps
      - leaves slower than this at SS on the estimate are split, to meet
@@ -137,7 +147,17 @@ model (design plan, Clocking and resets).
 Routing and finish
 ------------------
 
-Clock nets route on M4 and above (``MIN_CLK_ROUTING_LAYER``). The top's
+Clock nets route on M4 and above (``MIN_CLK_ROUTING_LAYER``). After
+detailed routing, a stage of its own (``flow/eco.tcl``) extracts the routed
+wires and repairs what they show: clock leaves over 60 ps at the slow
+corner (tile only) get a copy of their driver, slew and capacitance are
+repaired (tile with a 20% margin, top to the flow constraints' 256 ps), and
+hold with a 10 ps margin. Unchanged cells stay in place, and every signal
+net is then routed again from the updated guides, since routing the changed
+nets beside the old wires drew some 200,000 violations. A database with
+nothing to repair passes through with its fill. Each database is written
+before its parasitics are extracted, because extraction rewrites the
+routed wires. The top's
 repair before global routing may add buffers up to 40% of the instances,
 because hold repair at the strips stopped at the default limit (RSZ-0060).
 ``SKIP_REPORT_METRICS`` leaves out the metric reports of every stage. At

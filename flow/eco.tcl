@@ -6,6 +6,7 @@
 # them, and only the nets whose pins changed are routed again.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_SOURCE).odb $::env(ECO_SDC)
+set_dont_use $::env(DONT_USE_CELLS)
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
@@ -128,7 +129,12 @@ dict for {name pins} $after {
     incr changed
   }
 }
-set added [expr {[llength [$block getInsts]] - [dict size $masters]}]
+set added 0
+foreach inst [$block getInsts] {
+  if {![dict exists $masters [$inst getName]]} {
+    incr added
+  }
+}
 puts "eco: $added cells added, $changed nets changed"
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
