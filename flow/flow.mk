@@ -17,8 +17,11 @@ flow_run = $(call flow_orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/$(2) RUN_LOG_NAME_STE
 flow_finish_run = $(call flow_finish,$(1)) run RUN_SCRIPT=$(CURDIR)/$(2) RUN_LOG_NAME_STEM=$(3)
 
 # A stage reruns when the content of its inputs changes: the stamp is
-# rewritten only when the hash of the files and settings differs.
-flow_stamp = mkdir -p $(@D) && { sha256sum $(1) && echo '$(FLOW_DONT_USE) $(FLOW_CORES)'; } | sha256sum > $@.new && \
+# rewritten only when the hash of the files and settings differs. Only the
+# files' contents enter the hash, never their paths, so that another
+# checkout of the same commit finds its stages up to date.
+flow_stamp = mkdir -p $(@D) && sums=$$(sha256sum $(1)) && \
+	{ echo "$$sums" | cut -d' ' -f1 && echo '$(FLOW_DONT_USE) $(FLOW_CORES)'; } | sha256sum > $@.new && \
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # A check keeps its report only when it passes.
