@@ -19,15 +19,15 @@ snook_sod,throughput_shortfall,0
 snook_sod,timed_endpoints,12074
 snook_sod,wire_length_um,434424
 snook_tile,bench_cycles,11288
-snook_tile,cell_area_um2,4026.37
+snook_tile,cell_area_um2,4026.11
 snook_tile,core_area_um2,6948.01
 snook_tile,die_area_um2,7315.66
 snook_tile,excepted_endpoints,0
 snook_tile,exceptions,4
-snook_tile,hold_slack_ns,0.005736
+snook_tile,hold_slack_ns,0.004669
 snook_tile,period_ns,1.111
-snook_tile,power_mw,10.9494
-snook_tile,setup_slack_ns,0.137013
+snook_tile,power_mw,10.9498
+snook_tile,setup_slack_ns,0.134864
 snook_tile,synth_cells,25006
 snook_tile,timed_endpoints,18978
-snook_tile,wire_length_um,185314
+snook_tile,wire_length_um,185368

@@ -194,5 +194,7 @@ With the copies, 19 repeaters and 38 hold buffers placed among the fixed
 cells, every signal net was routed again from the updated guides in
 11 min 08 s with no violation left. Routing only the changed nets beside
 the old wires was tried first on the routed top and drew some 200,000
-violations in the first pass. The tile of flow commit 57ffb13 passes every
-sign-off check (``runs/signoff.rst``).
+violations in the first pass. The tile of flow commit 57ffb13 passed every
+sign-off check; with the stage keeping the flow's dont-use list (commit
+6dc72e7), the rebuilt tile routed the same way and passes every check again
+(``runs/signoff.rst``).

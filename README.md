@@ -21,47 +21,41 @@ model is `model/snook_model.py`.
 
 ## Status
 
-The design is not signed off. The RTL is frozen, with the tile and top
-outlines fixed as constants of the floorplan scripts (plan, RTL freeze);
-one later change, simulation only, merged the assertions' reset guard into
-one module with both netlists unchanged.
+The tile `snook_tile` is signed off: its whole sign-off run on the flow of
+commit 6dc72e7 reads SIGNOFF PASS with 27 checks passed
+(`runs/signoff.rst`). The top `snook_sod` is not signed off yet: the
+stamped top is being rebuilt on the signed-off tile's views, and its last
+figures come from scratch runs. The RTL is frozen, with the tile and top
+outlines fixed as constants of the floorplan scripts (plan, RTL freeze).
 
-The closure work of this stage, all committed and described in `runs/` and
+Closure of the tile, all committed and described in `runs/` and
 `doc/plan.rst`:
 
-- Tile: placement spread over the unit fences (density 0.70), compact clock
-  leaves, clock gates copied for long gated leaves, scan outputs buffered,
-  repair with a 20% slew and load margin, the flops behind one clock gate
-  kept together on the scan chains (hold buffers at global route fell from
-  4,678 to 418), and the pins driven with the edges that the top delivers.
-  The second routed tile (flow of commit fafcba2) is SIGNOFF OPEN with 24
-  checks passed: data slew on 11 pins (171 before), clock slew 130.6 ps on
-  67 flops (142 before) and hold -41.8 ps at FF on 25 endpoints, all in the
-  forward store's crowded 20 x 20 um, whose wiring is the next fix. Its
-  detailed routing took 4 h 16 min against about 90 minutes
-  (`runs/tile_route.rst`).
-- Top: a placed clock trunk balanced against the tile registers, repeaters
-  in the channel rows with a 256 ps edge limit on the tile pins, and a grid
-  with M8 over the tile array and the top's M5 kept off the tiles. A scratch
-  top of commit af80961 (first routed tile's views) routed with no
-  violation and passes clocks (port skew, clock slew), equivalence,
-  structure, crossings, gate-level simulation, LVS and routing, meets setup
-  at every corner, and misses hold by 11.6 ps at FF and 2 slew pins. Its
-  first keep-out of the top's M5 left the channels' VSS on their rails
-  (37.9% drop, review R23). A second scratch top (ae76c1e), with the
-  keep-out at the tiles' pins and sides only, routed clean and passes DRC,
-  grid, drop (0.73% VDD, 0.72% VSS), clocks, LVS, equivalence and
-  gate-level simulation; it misses hold by 11.7 ps at FF on 86 tile outputs into the
-  merge rank and one slew pin by 2.4 ps. The stamped top has not
-  been rebuilt; it waits for the tile.
-- Hand-off: `make views`, integration and implementation notes, and the
-  south-edge pin order generated from the DEF and checked.
-- Flat timing counts the port delays from the same reference as the
-  view-based run; mutant survivors top 91 and 102 are proved equivalent.
+- The store's 64 gated entry trees span the forward store, and with the
+  tree's wider rule on their upper nets detailed routing took 4 h 16 min.
+  The tile's tree now uses the default rule, and the store's combinational
+  cells keep free sites beside them. Detailed routing takes 11 min 12 s
+  with no violation left (`runs/tile_route.rst`).
+- A stage after detailed routing extracts the routed wires and repairs what
+  they show: clock leaves over 60 ps at SS are split, slew and hold are
+  repaired, and every signal net is routed again (`flow/eco.tcl`). On the
+  tile it split 8 store leaves and added 38 hold buffers and 19 repeaters.
+- Sign-off of the tile: setup +134.9 ps at SS, hold +25.6 / +12.5 / +4.7 ps
+  at SS / TT / FF, clock slew 49.2 ps at TT, no data slew over the limit,
+  static drop 0.28%, DRC and LVS clean. Scan shift, four-state simulation
+  and the target rows pass on the same database.
 
-Figures in the table below name their run: "first routed tile" (flow of
-commit 495fac1), "second routed tile" (fafcba2), "second routed top" (the
-stamped top of 55b9b2d) and "scratch top" (af80961, outside the stage
+The top's flow has the designed clock trunk, channel repeaters with a
+256 ps edge limit on the tile pins, the grid with M8 over the tile array,
+and the same routed-database stage. On a scratch top of commit ae76c1e
+(first routed tile's views) that stage took hold at FF from -11.7 ps to
++9.0 ps and routed clean again. The bench covers each reset alone in every
+cycle of a register-port transfer (review R26). CI passed on a clean clone
+of commit 6dc72e7 (4 lanes passed, 0 failed).
+
+Figures in the table below name their run: "third routed tile" (flow of
+commit 6dc72e7), "second routed tile" (fafcba2), "second routed top" (the
+stamped top of 55b9b2d) and "scratch top" (ae76c1e, outside the stage
 stamps).
 
 ![scratch top of ae76c1e, routed](runs/route/snook_sod_scratch_route.png)
@@ -70,35 +64,33 @@ stamps).
 
 | target | specification | measured | record |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV and 33 ps uncertainty | 1,111 ps | tile +151.8 ps (second routed tile); top -103.7 ps on the window bus (second routed top), met at every corner (scratch top) | `runs/signoff.rst`, `runs/clock_tree.rst` |
-| hold | met at SS, TT and FF | open: tile -29.5 / -35.9 / -41.8 ps (second routed tile); top -55.3 / -51.9 / -50.1 ps (second routed top), met / met / -11.7 ps (scratch top of ae76c1e) | `runs/signoff.rst`, `runs/clock_tree.rst` |
+| core clock, setup at SS with 5% OCV and 33 ps uncertainty | 1,111 ps | tile +134.9 ps (third routed tile); top -103.7 ps on the window bus (second routed top), met at every corner (scratch top) | `runs/signoff.rst`, `runs/clock_tree.rst` |
+| hold | met at SS, TT and FF | tile +25.6 / +12.5 / +4.7 ps (third routed tile); top -55.3 / -51.9 / -50.1 ps (second routed top), met / met / -11.7 ps (scratch top of ae76c1e) | `runs/signoff.rst`, `runs/clock_tree.rst` |
 | throughput | 16L/(L+16) = 12.8 symbols a cycle | 12.8 (6,144 symbols in 480 cycles) | `runs/bench.rst` |
 | latency, last sample in to last LLR out | at most 2L+42 = 170 cycles | 158 | `runs/bench.rst` |
-| window length | 48 or 64, nearest 26,000 cells a tile | 64 (25,005 cells at synthesis, 23,849 at 48) | `runs/sizing.rst` |
+| window length | 48 or 64, nearest 26,000 cells a tile | 64 (25,006 cells at synthesis, 23,849 at 48) | `runs/sizing.rst` |
 | tile utilization | 56% | 56.0% at floorplan | `runs/place.rst` |
 | outlines | tile 96.768 x 75.600 um, top 416.448 x 365.580 um | as specified, constants of the floorplan scripts | `runs/place.rst` |
 | channels between tiles | at most 12 um | 5.18 um between columns, 10.80 um between rows | `runs/place.rst` |
-| SLVT share | at most 32% of cells | tile 26.5%, top 12.1% at placement | `runs/place.rst` |
-| hold buffers | under 8% of the tile's cell area | 6.1% (first routed tile); 0.75% at global route (second routed tile) | `runs/targets.rst`, `runs/tile_route.rst` |
-| port skew | 55.6 ps | 172.1 ps (second routed top); within the limit at every corner (scratch top) | `runs/signoff.rst`, `runs/clock_tree.rst` |
+| SLVT share | at most 32% of cells | tile 25.2% (third routed tile), top 12.1% at placement | `runs/place.rst`, `runs/targets.rst` |
+| hold buffers | under 8% of the tile's cell area | 1.0% (third routed tile) | `runs/targets.rst`, `runs/tile_route.rst` |
+| port skew | 55.6 ps | tile 8.1 ps (third routed tile); top 172.1 ps (second routed top), within the limit at every corner (scratch top) | `runs/signoff.rst`, `runs/clock_tree.rst` |
 | flat timing across both final netlists | met in every mode at SS and FF | open: setup -397.9 ps at SS, hold -43.9 ps at FF (second routed top, same port reference as the view run) | `runs/flat_timing.rst` |
-| scan chains | about 1,500 flops, one clock each | tile 1,563, 1,563 and 1,562, shift passes (second routed tile); top 812, 811 and 42 (cfg_clk) | `runs/scan_shift.rst` |
-| no control output unknown after reset | four-state simulation | passes on the second routed tile and the first top's final netlists | `runs/four_state.rst` |
+| scan chains | about 1,500 flops, one clock each | tile 1,563, 1,563 and 1,562, shift passes (third routed tile); top 812, 811 and 42 (cfg_clk) | `runs/scan_shift.rst` |
+| no control output unknown after reset | four-state simulation | passes on the third routed tile and the first top's final netlists | `runs/four_state.rst` |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | `runs/coverage.rst` |
 | mutants | 26/30 and 14/20 | tile 29/30 and 19/20, top 30/30 and 17/20; top survivors 91 and 102 proved equivalent | `runs/mutants.rst` |
-| static IR drop | tile 1%, top 2% | tile 0.27% (second routed tile); top: 0.73% VDD, 0.72% VSS (scratch top of ae76c1e); 37.9% VSS with the first keep-out | `runs/signoff.rst`, `runs/power_grid.rst` |
-| DRC, LVS, antenna | clean | tile clean (second routed tile); top DRC and LVS clean (second routed top and scratch top of ae76c1e); the kit has no antenna rules | `runs/signoff.rst` |
-| slew | 320 ps data, 60 ps clock | open: tile 11 data pins up to 405 ps and 130.6 ps clock slew on 67 flops (second routed tile); top 1 data pin at 322 ps, clock slew within the limit (scratch top of ae76c1e) | `runs/signoff.rst`, `runs/clock_tree.rst` |
-| detailed routing time of the tile | about 90 minutes on 8 threads | open: 5 h 01 min (first routed tile), 4 h 16 min (second routed tile) | `runs/tile_route.rst` |
+| static IR drop | tile 1%, top 2% | tile 0.28% (third routed tile); top 0.73% VDD, 0.72% VSS (scratch top of ae76c1e) | `runs/signoff.rst`, `runs/power_grid.rst` |
+| DRC, LVS, antenna | clean | tile clean (third routed tile); top DRC and LVS clean (second routed top and scratch top of ae76c1e); the kit has no antenna rules | `runs/signoff.rst` |
+| slew | 320 ps data, 60 ps clock | tile: none over, clock 49.2 ps at TT (third routed tile); top 1 data pin at 322 ps (scratch top of ae76c1e) | `runs/signoff.rst`, `runs/clock_tree.rst` |
+| detailed routing time of the tile | about 90 minutes on 8 threads | 11 min 12 s (third routed tile; 4 h 16 min before) | `runs/tile_route.rst` |
 
-Open: SIGNOFF PASS at both levels, the tile's routing time and its store
-area (hold, clock and data slew), the stamped top with this stage's
-changes, the window bus and reset to
-tile row 3 against the tile's 400 ps input budget (R16, R18), hold across the
-tile boundary at FF (R19), flat timing, mutant survivors top 90 and tile 98
-(undecided proofs) and tile 2 (no test), and the register port under one
-reset alone (R26). The open sign-off items are listed in `signoff/pending`,
-and the review findings in `doc/design_review.rst`.
+Open: SIGNOFF PASS of the top, the window bus and reset to tile row 3
+against the tile's 400 ps input budget (R16, R18), hold across the tile
+boundary at FF (R19), flat timing (R20), the register port's cfg_clk
+tolerance (R28), and mutant survivors top 90 and tile 98 (undecided
+proofs) and tile 2 (no test). The open sign-off items are listed in
+`signoff/pending`, and the review findings in `doc/design_review.rst`.
 
 ## Building and testing
 
@@ -116,9 +108,8 @@ It runs the model tests and the vector check, `signoff run --only
 lock,design,bench,mutants,coverage` on both levels, the tile flow through placement
 with its stage checks, the floorplan and scan check, and `signoff run --early`
 on both levels, in parallel lanes, and ends with a line `N passed, N failed`.
-A clean clone of commit dcfa608 passed it with an empty HOME (4 passed,
-0 failed) in about 29 minutes, on a machine busy with flow runs; the later
-commits change records and documents only.
+A clean clone of commit 6dc72e7 passed it with an empty HOME (4 passed,
+0 failed), on a machine busy with flow runs.
 
 Other targets:
 
