@@ -13,9 +13,13 @@ STAGES = [
     ("placement", ["3_1_place_gp_skip_io", "3_2_place_iop", "3_3_place_gp", "3_4_place_resized", "3_5_place_dp"]),
     ("clock tree", ["4_1_cts"]),
     ("global route", ["5_1_grt"]),
-    ("detailed route", ["5_2_route", "5_3_fillcell"]),
+    ("detailed route", ["5_2_route"]),
+    ("routed repair", ["5_4_eco"]),
     ("finish", ["6_1_fill", "6_report", "6_1_merge"]),
 ]
+# The routed-database repair runs as a plain script with no time line; its
+# wall time is read from its log's last write against the step before.
+UNTIMED = {"5_4_eco"}
 ELAPSED = re.compile(r"^Elapsed time: ([\d:.]+)\[h:\]min:sec\. CPU time: user ([\d.]+) sys ([\d.]+) "
                      r"\(\d+%\)\. Peak memory: (\d+)KB\.$", re.M)
 
@@ -52,12 +56,21 @@ for stage, steps in STAGES:
             problems.append(f"{level}: no log {path}")
             continue
         found = ELAPSED.findall(open(path, errors="replace").read())
-        if len(found) != 1:
-            problems.append(f"{level}: {path} has {len(found)} time lines, expected one")
-            continue
         written = os.path.getmtime(path)
         if previous is not None and written < previous[1]:
             problems.append(f"{level}: {step} was written before {previous[0]}, so the logs come from more than one run")
+        if step in UNTIMED:
+            if found or previous is None:
+                problems.append(f"{level}: {path} cannot be timed from its log's write")
+                continue
+            wall = written - previous[1]
+            total += wall
+            rows.append([stage, f"``{step}``", minutes(wall), "n/r", "n/r", "n/r"])
+            previous = (step, written)
+            continue
+        if len(found) != 1:
+            problems.append(f"{level}: {path} has {len(found)} time lines, expected one")
+            continue
         previous = (step, written)
         elapsed, user, system, memory = found[0]
         wall = seconds(elapsed)
