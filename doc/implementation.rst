@@ -197,7 +197,8 @@ Closing figures
 ---------------
 
 The figures below are filled from the final run, at every corner where one
-applies, and each names the run that gave it.
+applies. The tile's come from the third routed tile (flow of commit
+6dc72e7) and its whole sign-off run; the top's from the final top run.
 
 .. list-table::
    :header-rows: 1
@@ -208,40 +209,40 @@ applies, and each names the run that gave it.
      - top
      - source
    * - setup slack, func and shift, SS
-     - to be filled
+     - +134.9 ps (func), +5,283.5 ps (shift)
      - to be filled
      - ``signoff run``, report.json, ``setup_slack_MODE_CORNER_ns``
    * - hold slack, func and shift, SS, TT, FF
-     - to be filled
+     - +25.6 / +12.5 / +4.7 ps in both modes
      - to be filled
      - ``signoff run``, ``hold_slack_ns`` and the slack items
    * - clock latency, clock skew, clock slew at TT
-     - to be filled
+     - 256.2 ps, 88.2 ps, 49.2 ps
      - to be filled
      - ``signoff run``, ``clock_latency_ns``, ``clock_skew_ns``,
        ``clock_slew_ps``
    * - reference arrival and port skew, SS, TT, FF
-     - to be filled
+     - 234.7 / 173.8 / 139.0 ps; 8.6 / 7.0 / 6.0 ps
      - to be filled
      - the views' clock pins and the integration notes (``make views``)
    * - slew, capacitance and fanout
-     - to be filled
+     - none over the limits
      - to be filled
      - ``signoff run``, electrical
    * - static IR drop, VDD and VSS
-     - to be filled
+     - 0.28% (1.95 mV)
      - to be filled
      - ``signoff run``, ir
    * - DRC and LVS
-     - to be filled
+     - clean
      - to be filled
      - ``signoff run``, drc and lvs
    * - cell area, utilization, SLVT share, hold buffers
-     - to be filled
+     - 4,026.1 um2, 58.3%, 25.2%, 1.0%
      - to be filled
      - ``make targets``
    * - power on the workload at TT
-     - to be filled
+     - 10.95 mW
      - to be filled
      - ``signoff run``, power
    * - flat timing across both netlists, SS and FF
@@ -249,7 +250,7 @@ applies, and each names the run that gave it.
      - to be filled
      - ``make flat-timing``
    * - scan shift and four-state simulation
-     - to be filled
+     - pass
      - to be filled
      - ``make scan-shift four-state``
    * - south-edge pin order
@@ -257,6 +258,6 @@ applies, and each names the run that gave it.
      - to be filled
      - ``make pin-order-check``
    * - run time to GDS
-     - to be filled
+     - 35 min 44 s on eight threads
      - to be filled
      - ``make stage-times``
