@@ -22,11 +22,14 @@ model is `model/snook_model.py`.
 ## Status
 
 The tile `snook_tile` is signed off: its whole sign-off run on the flow of
-commit 6dc72e7 reads SIGNOFF PASS with 27 checks passed
-(`runs/signoff.rst`). The top `snook_sod` is not signed off yet: the
-stamped top is being rebuilt on the signed-off tile's views, and its last
-figures come from scratch runs. The RTL is frozen, with the tile and top
-outlines fixed as constants of the floorplan scripts (plan, RTL freeze).
+commit 6dc72e7 reads SIGNOFF PASS with 27 checks passed. The top
+`snook_sod`, built by the same flow on the signed-off tile's views, is not:
+its whole run reads SIGNOFF FAIL with 28 checks passed and one failed,
+electrical, with 5 pins over the 320 ps slew limit at SS (worst 372 ps) at
+channel repeater inputs (`runs/signoff.rst`). Setup, hold, clocks, DRC,
+LVS, drop, equivalence and gate-level simulation pass at the top. The RTL
+is frozen, with the tile and top outlines fixed as constants of the
+floorplan scripts (plan, RTL freeze).
 
 Closure of the tile, all committed and described in `runs/` and
 `doc/plan.rst`:
@@ -45,51 +48,57 @@ Closure of the tile, all committed and described in `runs/` and
   static drop 0.28%, DRC and LVS clean. Scan shift, four-state simulation
   and the target rows pass on the same database.
 
-The top's flow has the designed clock trunk, channel repeaters with a
-256 ps edge limit on the tile pins, the grid with M8 over the tile array,
-and the same routed-database stage. On a scratch top of commit ae76c1e
-(first routed tile's views) that stage took hold at FF from -11.7 ps to
-+9.0 ps and routed clean again. The bench covers each reset alone in every
-cycle of a register-port transfer (review R26). CI passed on a clean clone
-of commit 6dc72e7 (4 lanes passed, 0 failed).
+The top (flow of commit 6dc72e7): a placed clock trunk balanced against
+the tile registers, repeaters in the channel rows with a 256 ps edge limit
+on the tile pins, the grid with M8 over the tile array, and the same
+routed-database stage, which took hold at FF from -19.1 ps to +8.5 ps. Its
+sign-off reads setup +98.9 ps at SS, hold +18.7 / +18.0 / +8.5 ps at
+SS / TT / FF, port skew 21.7 ps, drop 1.31% and DRC clean. The stage
+routes every net again after its repairs, and that routing stretched five
+channel nets that it had not repaired; it does not yet judge its own
+result again. Scan shift, four-state simulation and the pin order pass on
+the final top. Flat timing across both final netlists is in
+`runs/flat_timing.rst`. The bench covers each reset alone in every cycle
+of a register-port transfer (review R26). CI passed on a clean clone of
+commit 6dc72e7 (4 lanes passed, 0 failed).
 
-Figures in the table below name their run: "third routed tile" (flow of
-commit 6dc72e7), "second routed tile" (fafcba2), "second routed top" (the
-stamped top of 55b9b2d) and "scratch top" (ae76c1e, outside the stage
+Figures in the table below name their run: "third routed tile" and "final
+top" (flow of commit 6dc72e7, both signed off with `--record`), "second
+routed tile" (fafcba2) and "scratch top" (ae76c1e, outside the stage
 stamps).
 
-![scratch top of ae76c1e, routed](runs/route/snook_sod_scratch_route.png)
+![final top, routed](runs/route/snook_sod_route.png)
 
 ![routed tile](runs/route/snook_tile_route.png)
 
 | target | specification | measured | record |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV and 33 ps uncertainty | 1,111 ps | tile +134.9 ps (third routed tile); top -103.7 ps on the window bus (second routed top), met at every corner (scratch top) | `runs/signoff.rst`, `runs/clock_tree.rst` |
-| hold | met at SS, TT and FF | tile +25.6 / +12.5 / +4.7 ps (third routed tile); top -55.3 / -51.9 / -50.1 ps (second routed top), met / met / -11.7 ps (scratch top of ae76c1e) | `runs/signoff.rst`, `runs/clock_tree.rst` |
+| core clock, setup at SS with 5% OCV and 33 ps uncertainty | 1,111 ps | tile +134.9 ps (third routed tile); top +98.9 ps (final top) | `runs/signoff.rst`, `runs/clock_tree.rst` |
+| hold | met at SS, TT and FF | tile +25.6 / +12.5 / +4.7 ps (third routed tile); top +18.7 / +18.0 / +8.5 ps (final top) | `runs/signoff.rst`, `runs/clock_tree.rst` |
 | throughput | 16L/(L+16) = 12.8 symbols a cycle | 12.8 (6,144 symbols in 480 cycles) | `runs/bench.rst` |
 | latency, last sample in to last LLR out | at most 2L+42 = 170 cycles | 158 | `runs/bench.rst` |
 | window length | 48 or 64, nearest 26,000 cells a tile | 64 (25,006 cells at synthesis, 23,849 at 48) | `runs/sizing.rst` |
 | tile utilization | 56% | 56.0% at floorplan | `runs/place.rst` |
 | outlines | tile 96.768 x 75.600 um, top 416.448 x 365.580 um | as specified, constants of the floorplan scripts | `runs/place.rst` |
 | channels between tiles | at most 12 um | 5.18 um between columns, 10.80 um between rows | `runs/place.rst` |
-| SLVT share | at most 32% of cells | tile 25.2% (third routed tile), top 12.1% at placement | `runs/place.rst`, `runs/targets.rst` |
+| SLVT share | at most 32% of cells | tile 25.2% (third routed tile), top's own cells 7.1% (final top) | `runs/place.rst`, `runs/targets.rst` |
 | hold buffers | under 8% of the tile's cell area | 1.0% (third routed tile) | `runs/targets.rst`, `runs/tile_route.rst` |
-| port skew | 55.6 ps | tile 8.1 ps (third routed tile); top 172.1 ps (second routed top), within the limit at every corner (scratch top) | `runs/signoff.rst`, `runs/clock_tree.rst` |
+| port skew | 55.6 ps | tile 8.1 ps (third routed tile); top 21.7 ps (final top) | `runs/signoff.rst`, `runs/clock_tree.rst` |
 | flat timing across both final netlists | met in every mode at SS and FF | open: setup -397.9 ps at SS, hold -43.9 ps at FF (second routed top, same port reference as the view run) | `runs/flat_timing.rst` |
-| scan chains | about 1,500 flops, one clock each | tile 1,563, 1,563 and 1,562, shift passes (third routed tile); top 812, 811 and 42 (cfg_clk) | `runs/scan_shift.rst` |
-| no control output unknown after reset | four-state simulation | passes on the third routed tile and the first top's final netlists | `runs/four_state.rst` |
+| scan chains | about 1,500 flops, one clock each | tile 1,563, 1,563 and 1,562, shift passes (third routed tile); top 51 chains, shift passes (final top) | `runs/scan_shift.rst` |
+| no control output unknown after reset | four-state simulation | passes on the third routed tile and the final top | `runs/four_state.rst` |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | `runs/coverage.rst` |
 | mutants | 26/30 and 14/20 | tile 29/30 and 19/20, top 30/30 and 17/20; top survivors 91 and 102 proved equivalent | `runs/mutants.rst` |
-| static IR drop | tile 1%, top 2% | tile 0.28% (third routed tile); top 0.73% VDD, 0.72% VSS (scratch top of ae76c1e) | `runs/signoff.rst`, `runs/power_grid.rst` |
-| DRC, LVS, antenna | clean | tile clean (third routed tile); top DRC and LVS clean (second routed top and scratch top of ae76c1e); the kit has no antenna rules | `runs/signoff.rst` |
-| slew | 320 ps data, 60 ps clock | tile: none over, clock 49.2 ps at TT (third routed tile); top 1 data pin at 322 ps (scratch top of ae76c1e) | `runs/signoff.rst`, `runs/clock_tree.rst` |
+| static IR drop | tile 1%, top 2% | tile 0.28% (third routed tile); top 1.31% (final top) | `runs/signoff.rst`, `runs/power_grid.rst` |
+| DRC, LVS, antenna | clean | tile and top clean (third routed tile, final top); the kit has no antenna rules | `runs/signoff.rst` |
+| slew | 320 ps data, 60 ps clock | open: tile none over, clock 49.2 ps at TT (third routed tile); top 5 data pins over at SS, worst 372 ps, clock 43.4 ps at TT (final top) | `runs/signoff.rst`, `runs/clock_tree.rst` |
 | detailed routing time of the tile | about 90 minutes on 8 threads | 11 min 12 s (third routed tile; 4 h 16 min before) | `runs/tile_route.rst` |
 
-Open: SIGNOFF PASS of the top, the window bus and reset to tile row 3
-against the tile's 400 ps input budget (R16, R18), hold across the tile
-boundary at FF (R19), flat timing (R20), the register port's cfg_clk
-tolerance (R28), and mutant survivors top 90 and tile 98 (undecided
-proofs) and tile 2 (no test). The open sign-off items are listed in
+Open: SIGNOFF PASS of the top (slew at five channel repeater inputs), the
+window bus and reset to tile row 3 against the tile's 400 ps input budget
+(R16, R18), flat timing (R20), the register port's cfg_clk tolerance (R28),
+and mutant survivors top 90 and tile 98 (undecided proofs) and tile 2 (no
+test). Release 1.0 is not declared. The open sign-off items are listed in
 `signoff/pending`, and the review findings in `doc/design_review.rst`.
 
 ## Building and testing
