@@ -313,3 +313,30 @@ the script reports the comparison and does not yet fail on it.
 The bad inputs still fail: the tight clock gives setup -802.4 ps on the
 scratch top (FAIL), a missing SPEF and a missing view folder stop with
 "missing input", and a truncated view ``sta.tsv`` with "unread input".
+
+Final top
+---------
+
+``make flat-timing FLAT_VIEW=build/signoff/snook_sod`` on the final top and
+the third routed tile (flow of commit 6dc72e7), 4 threads:
+
+.. code-block:: text
+
+   level      mode  corner  setup ps      TNS ps  count   hold ps      TNS ps  count  result
+   flat       func  slow        90.8         0.0      0      18.7         0.0      0  PASS
+   flat       func  fast       263.1         0.0      0      -2.2        -9.4      8  FAIL
+   flat       shift slow       401.9         0.0      0      18.7         0.0      0  PASS
+   flat       shift fast       614.3         0.0      0      -2.2        -9.4      8  FAIL
+   tile alone func  slow       134.9         0.0      0      25.6         0.0      0  -
+   tile alone func  fast       496.1         0.0      0       4.7         0.0      0  -
+   FLAT TIMING FAIL: snook_sod_func_fast: setup 263.1 ps, hold -2.2 ps
+
+Setup is met flat in both modes (+90.8 ps at SS against -397.9 ps on the
+second routed top), and hold inside the tiles now reads the same flat as
+alone (+4.7 ps at FF). The eight misses are tile outputs into the merge
+rank at FF (``g_tile[8]`` ``out_llr[4]`` to ``merge_llr[4]``, -2.2 ps),
+where the view run reads +8.5 ps after the routed-database stage's 10 ps
+margin: flat and view differ by about 11 ps there, and by 21 ps at SS
+(25.5 ps flat against 46.7 ps). On tile inputs the two differ by up to
+47.5 ps at FF, beyond the plan's 25 ps (review R20). The port reference is
+the top's own mean in both runs (525.8 ps at SS, 339.1 ps at FF).

@@ -57,8 +57,9 @@ SS / TT / FF, port skew 21.7 ps, drop 1.31% and DRC clean. The stage
 routes every net again after its repairs, and that routing stretched five
 channel nets that it had not repaired; it does not yet judge its own
 result again. Scan shift, four-state simulation and the pin order pass on
-the final top. Flat timing across both final netlists is in
-`runs/flat_timing.rst`. The bench covers each reset alone in every cycle
+the final top. Flat timing across both final netlists meets setup and
+misses hold by 2.2 ps at FF on 8 tile outputs into the merge rank
+(`runs/flat_timing.rst`). The bench covers each reset alone in every cycle
 of a register-port transfer (review R26). CI passed on a clean clone of
 commit 6dc72e7 (4 lanes passed, 0 failed).
 
@@ -84,7 +85,7 @@ stamps).
 | SLVT share | at most 32% of cells | tile 25.2% (third routed tile), top's own cells 7.1% (final top) | `runs/place.rst`, `runs/targets.rst` |
 | hold buffers | under 8% of the tile's cell area | 1.0% (third routed tile) | `runs/targets.rst`, `runs/tile_route.rst` |
 | port skew | 55.6 ps | tile 8.1 ps (third routed tile); top 21.7 ps (final top) | `runs/signoff.rst`, `runs/clock_tree.rst` |
-| flat timing across both final netlists | met in every mode at SS and FF | open: setup -397.9 ps at SS, hold -43.9 ps at FF (second routed top, same port reference as the view run) | `runs/flat_timing.rst` |
+| flat timing across both final netlists | met in every mode at SS and FF | open: setup +90.8 ps at SS, hold -2.2 ps at FF on 8 tile outputs into the merge rank (final top and third routed tile) | `runs/flat_timing.rst` |
 | scan chains | about 1,500 flops, one clock each | tile 1,563, 1,563 and 1,562, shift passes (third routed tile); top 51 chains, shift passes (final top) | `runs/scan_shift.rst` |
 | no control output unknown after reset | four-state simulation | passes on the third routed tile and the final top | `runs/four_state.rst` |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | `runs/coverage.rst` |
