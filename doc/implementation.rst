@@ -198,7 +198,8 @@ Closing figures
 
 The figures below are filled from the final run, at every corner where one
 applies. The tile's come from the third routed tile (flow of commit
-6dc72e7) and its whole sign-off run; the top's from the final top run.
+6dc72e7) and its whole sign-off run; the top's from the final top of the
+same flow and its whole sign-off run.
 
 .. list-table::
    :header-rows: 1
@@ -210,54 +211,54 @@ applies. The tile's come from the third routed tile (flow of commit
      - source
    * - setup slack, func and shift, SS
      - +134.9 ps (func), +5,283.5 ps (shift)
-     - to be filled
+     - +98.9 ps (func), +401.9 ps (shift)
      - ``signoff run``, report.json, ``setup_slack_MODE_CORNER_ns``
    * - hold slack, func and shift, SS, TT, FF
      - +25.6 / +12.5 / +4.7 ps in both modes
-     - to be filled
+     - +18.7 / +18.0 / +8.5 ps in both modes
      - ``signoff run``, ``hold_slack_ns`` and the slack items
    * - clock latency, clock skew, clock slew at TT
      - 256.2 ps, 88.2 ps, 49.2 ps
-     - to be filled
+     - 525.8 ps, 41.1 ps, 43.4 ps
      - ``signoff run``, ``clock_latency_ns``, ``clock_skew_ns``,
        ``clock_slew_ps``
    * - reference arrival and port skew, SS, TT, FF
      - 234.7 / 173.8 / 139.0 ps; 8.6 / 7.0 / 6.0 ps
-     - to be filled
+     - core_clk 516.7 / 401.8 / 334.6 ps; 20.3 / 16.0 / 21.7 ps
      - the views' clock pins and the integration notes (``make views``)
    * - slew, capacitance and fanout
      - none over the limits
-     - to be filled
+     - open: 5 pins over 320 ps at SS (worst 372 ps), 2 at TT
      - ``signoff run``, electrical
    * - static IR drop, VDD and VSS
      - 0.28% (1.95 mV)
-     - to be filled
+     - 1.31% (9.19 mV)
      - ``signoff run``, ir
    * - DRC and LVS
      - clean
-     - to be filled
+     - clean
      - ``signoff run``, drc and lvs
    * - cell area, utilization, SLVT share, hold buffers
      - 4,026.1 um2, 58.3%, 25.2%, 1.0%
-     - to be filled
+     - 1,896.8 um2 of the top's own cells, 79.1% of the free core, 7.1%
      - ``make targets``
    * - power on the workload at TT
      - 10.95 mW
-     - to be filled
+     - 182.5 mW with the 16 tiles
      - ``signoff run``, power
    * - flat timing across both netlists, SS and FF
      - n/a
-     - to be filled
+     - setup +90.8 / +263.1 ps; hold +18.7 / -2.2 ps (open)
      - ``make flat-timing``
    * - scan shift and four-state simulation
      - pass
-     - to be filled
+     - pass (51 chains)
      - ``make scan-shift four-state``
    * - south-edge pin order
      - n/a
-     - to be filled
+     - pass, 539 pins
      - ``make pin-order-check``
    * - run time to GDS
      - 35 min 44 s on eight threads
-     - to be filled
+     - 70 min 56 s on eight threads
      - ``make stage-times``
