@@ -114,6 +114,30 @@ if {$slow_clock_pins > 0} {
   puts "eco: [split_clock_leaves $::env(ECO_CLOCK_SLEW)] clock leaves split"
 }
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
+
+# far loads of long nets
+# Routing every net again moves long nets: on the final top of commit
+# 6dc72e7 a channel repeater's input went from 277 ps to 372 ps at SS behind
+# a BUFx2 that repair had left. A buffer whose load reads over ECO_FAR_SLEW
+# on the extracted wires is replaced by the strongest buffer before routing.
+if {[info exists ::env(ECO_FAR_SLEW)]} {
+  set upsized 0
+  foreach cell [get_cells -hierarchical -filter {ref_name =~ BUFx*}] {
+    if {[get_property $cell ref_name] eq $::env(ECO_STRONG_BUFFER)} {
+      continue
+    }
+    set output [get_pins -of_objects $cell -filter {direction == output}]
+    set worst 0.0
+    foreach load [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter {direction == input}] {
+      set worst [expr {max($worst, [get_property $load slew_max])}]
+    }
+    if {$worst > $::env(ECO_FAR_SLEW)} {
+      replace_cell $cell $::env(ECO_STRONG_BUFFER)
+      incr upsized
+    }
+  }
+  puts "eco: $upsized buffers with loads over $::env(ECO_FAR_SLEW) ps replaced by $::env(ECO_STRONG_BUFFER)"
+}
 eco_legalize $block $masters
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent $::env(ECO_BUFFER_PERCENT)
 eco_legalize $block $masters
