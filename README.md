@@ -63,6 +63,11 @@ misses hold by 2.2 ps at FF on 8 tile outputs into the merge rank
 of a register-port transfer (review R26). CI passed on a clean clone of
 commit 6dc72e7 (4 lanes passed, 0 failed).
 
+Commit 8b475af changes the top's routed-database stage (buffers whose
+loads read over 200 ps are replaced by BUFx12f before the stage routes
+again); the figures here come from the flow of commit 6dc72e7, and the
+rebuilt top has not been signed off yet.
+
 Figures in the table below name their run: "third routed tile" and "final
 top" (flow of commit 6dc72e7, both signed off with `--record`), "second
 routed tile" (fafcba2) and "scratch top" (ae76c1e, outside the stage
