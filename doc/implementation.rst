@@ -152,7 +152,9 @@ detailed routing, a stage of its own (``flow/eco.tcl``) extracts the routed
 wires and repairs what they show: clock leaves over 60 ps at the slow
 corner (tile only) get a copy of their driver, slew and capacitance are
 repaired (tile with a 20% margin, top to the flow constraints' 256 ps), and
-hold with a 10 ps margin. Unchanged cells stay in place, and every signal
+hold with a 10 ps margin. At the top, buffers whose loads read over 200 ps
+are replaced by BUFx12f, since routing again moves long nets. Unchanged
+cells stay in place, and every signal
 net is then routed again from the updated guides, since routing the changed
 nets beside the old wires drew some 200,000 violations. A database with
 nothing to repair passes through with its fill. Each database is written
@@ -198,8 +200,9 @@ Closing figures
 
 The figures below are filled from the final run, at every corner where one
 applies. The tile's come from the third routed tile (flow of commit
-6dc72e7) and its whole sign-off run; the top's from the final top of the
-same flow and its whole sign-off run.
+6dc72e7) and its whole sign-off run; the top's from the final top (flow of
+commit 8b475af) and its whole sign-off run, its view figures from ``make
+views`` on that top.
 
 .. list-table::
    :header-rows: 1
@@ -211,15 +214,15 @@ same flow and its whole sign-off run.
      - source
    * - setup slack, func and shift, SS
      - +134.9 ps (func), +5,283.5 ps (shift)
-     - +98.9 ps (func), +401.9 ps (shift)
+     - +97.9 ps (func), +379.3 ps (shift)
      - ``signoff run``, report.json, ``setup_slack_MODE_CORNER_ns``
    * - hold slack, func and shift, SS, TT, FF
      - +25.6 / +12.5 / +4.7 ps in both modes
-     - +18.7 / +18.0 / +8.5 ps in both modes
+     - +22.5 / +17.9 / +7.3 ps in both modes
      - ``signoff run``, ``hold_slack_ns`` and the slack items
    * - clock latency, clock skew, clock slew at TT
      - 256.2 ps, 88.2 ps, 49.2 ps
-     - 525.8 ps, 41.1 ps, 43.4 ps
+     - 528.8 ps, 43.4 ps, 42.5 ps
      - ``signoff run``, ``clock_latency_ns``, ``clock_skew_ns``,
        ``clock_slew_ps``
    * - reference arrival and port skew, SS, TT, FF
@@ -228,7 +231,7 @@ same flow and its whole sign-off run.
      - the views' clock pins and the integration notes (``make views``)
    * - slew, capacitance and fanout
      - none over the limits
-     - open: 5 pins over 320 ps at SS (worst 372 ps), 2 at TT
+     - none over the limits
      - ``signoff run``, electrical
    * - static IR drop, VDD and VSS
      - 0.28% (1.95 mV)
@@ -240,7 +243,7 @@ same flow and its whole sign-off run.
      - ``signoff run``, drc and lvs
    * - cell area, utilization, SLVT share, hold buffers
      - 4,026.1 um2, 58.3%, 25.2%, 1.0%
-     - 1,896.8 um2 of the top's own cells, 79.1% of the free core, 7.1%
+     - 1,905.0 um2 of the top's own cells, 79.1% of the free core, 7.1%
      - ``make targets``
    * - power on the workload at TT
      - 10.95 mW
@@ -248,7 +251,7 @@ same flow and its whole sign-off run.
      - ``signoff run``, power
    * - flat timing across both netlists, SS and FF
      - n/a
-     - setup +90.8 / +263.1 ps; hold +18.7 / -2.2 ps (open)
+     - setup +89.2 / +270.7 ps; hold +22.5 / -3.3 ps (open)
      - ``make flat-timing``
    * - scan shift and four-state simulation
      - pass
@@ -260,5 +263,5 @@ same flow and its whole sign-off run.
      - ``make pin-order-check``
    * - run time to GDS
      - 35 min 44 s on eight threads
-     - 70 min 56 s on eight threads
+     - 70 min 56 s on eight threads (flow of 6dc72e7); the routed-database stage of 8b475af took about 22 minutes
      - ``make stage-times``

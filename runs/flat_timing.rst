@@ -340,3 +340,17 @@ margin: flat and view differ by about 11 ps there, and by 21 ps at SS
 (25.5 ps flat against 46.7 ps). On tile inputs the two differ by up to
 47.5 ps at FF, beyond the plan's 25 ps (review R20). The port reference is
 the top's own mean in both runs (525.8 ps at SS, 339.1 ps at FF).
+
+On the top of commit 8b475af (far loads sized before the stage routes
+again), the same check reads:
+
+.. code-block:: text
+
+   level      mode  corner  setup ps      TNS ps  count   hold ps      TNS ps  count  result
+   flat       func  slow        89.2         0.0      0      22.5         0.0      0  PASS
+   flat       func  fast       270.7         0.0      0      -3.3       -19.4     10  FAIL
+   flat       shift slow       379.3         0.0      0      22.5         0.0      0  PASS
+   flat       shift fast       616.9         0.0      0      -3.3       -19.4     10  FAIL
+
+The misses are again tile outputs into the merge rank at FF, where the
+sign-off with the tile's views reads +7.3 ps.

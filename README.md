@@ -21,15 +21,15 @@ model is `model/snook_model.py`.
 
 ## Status
 
-The tile `snook_tile` is signed off: its whole sign-off run on the flow of
-commit 6dc72e7 reads SIGNOFF PASS with 27 checks passed. The top
-`snook_sod`, built by the same flow on the signed-off tile's views, is not:
-its whole run reads SIGNOFF FAIL with 28 checks passed and one failed,
-electrical, with 5 pins over the 320 ps slew limit at SS (worst 372 ps) at
-channel repeater inputs (`runs/signoff.rst`). Setup, hold, clocks, DRC,
-LVS, drop, equivalence and gate-level simulation pass at the top. The RTL
-is frozen, with the tile and top outlines fixed as constants of the
-floorplan scripts (plan, RTL freeze).
+Both levels are signed off. The tile `snook_tile` (flow of commit 6dc72e7)
+reads SIGNOFF PASS with 27 checks passed, and the top `snook_sod` (flow of
+commit 8b475af, on the signed-off tile's views) reads SIGNOFF PASS with 29
+checks passed, both whole runs with `--record` (`runs/signoff.rst`).
+Release 1.0 is not declared: flat timing across both final netlists misses
+hold by 3.3 ps at FF on 10 tile outputs into the merge rank, and the edge at
+10 tile inputs reaches 267.5 ps against the 256 ps with which the tile is
+characterized. The RTL is frozen, with the tile and top outlines fixed as
+constants of the floorplan scripts (plan, RTL freeze).
 
 Closure of the tile, all committed and described in `runs/` and
 `doc/plan.rst`:
@@ -48,30 +48,25 @@ Closure of the tile, all committed and described in `runs/` and
   static drop 0.28%, DRC and LVS clean. Scan shift, four-state simulation
   and the target rows pass on the same database.
 
-The top (flow of commit 6dc72e7): a placed clock trunk balanced against
-the tile registers, repeaters in the channel rows with a 256 ps edge limit
-on the tile pins, the grid with M8 over the tile array, and the same
-routed-database stage, which took hold at FF from -19.1 ps to +8.5 ps. Its
-sign-off reads setup +98.9 ps at SS, hold +18.7 / +18.0 / +8.5 ps at
-SS / TT / FF, port skew 21.7 ps, drop 1.31% and DRC clean. The stage
-routes every net again after its repairs, and that routing stretched five
-channel nets that it had not repaired; it does not yet judge its own
-result again. Scan shift, four-state simulation and the pin order pass on
-the final top. Flat timing across both final netlists meets setup and
-misses hold by 2.2 ps at FF on 8 tile outputs into the merge rank
-(`runs/flat_timing.rst`). The bench covers each reset alone in every cycle
-of a register-port transfer (review R26). CI passed on a clean clone of
-commit 6dc72e7 (4 lanes passed, 0 failed).
+The top: a placed clock trunk balanced against the tile registers,
+repeaters in the channel rows with a 256 ps edge limit on the tile pins,
+the grid with M8 over the tile array, and the same routed-database stage.
+On the top it takes hold at FF from -19.1 ps to +7.3 ps, and it replaces
+buffers whose loads read over 200 ps by BUFx12f before it routes again;
+without that step (flow of 6dc72e7) five channel nets were stretched to
+326 to 372 ps and electrical failed. Sign-off reads setup +97.9 ps at SS,
+hold +22.5 / +17.9 / +7.3 ps at SS / TT / FF, port skew 25.3 ps, drop
+1.31% and DRC clean. Scan shift, four-state simulation and the pin order
+pass on the final top, and 31 of its 32 target rows. Flat timing meets
+setup and misses hold by 3.3 ps at FF (`runs/flat_timing.rst`). The bench
+covers each reset alone in every cycle of a register-port transfer (review
+R26). CI passed on a clean clone of commit 6dc72e7 (4 lanes passed,
+0 failed); later commits change the top's routed-database stage, records
+and documents.
 
-Commit 8b475af changes the top's routed-database stage (buffers whose
-loads read over 200 ps are replaced by BUFx12f before the stage routes
-again); the figures here come from the flow of commit 6dc72e7, and the
-rebuilt top has not been signed off yet.
-
-Figures in the table below name their run: "third routed tile" and "final
-top" (flow of commit 6dc72e7, both signed off with `--record`), "second
-routed tile" (fafcba2) and "scratch top" (ae76c1e, outside the stage
-stamps).
+Figures in the table below name their run: "third routed tile" (flow of
+commit 6dc72e7) and "final top" (flow of commit 8b475af), both signed off
+with `--record`.
 
 ![final top, routed](runs/route/snook_sod_route.png)
 
@@ -79,8 +74,8 @@ stamps).
 
 | target | specification | measured | record |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV and 33 ps uncertainty | 1,111 ps | tile +134.9 ps (third routed tile); top +98.9 ps (final top) | `runs/signoff.rst`, `runs/clock_tree.rst` |
-| hold | met at SS, TT and FF | tile +25.6 / +12.5 / +4.7 ps (third routed tile); top +18.7 / +18.0 / +8.5 ps (final top) | `runs/signoff.rst`, `runs/clock_tree.rst` |
+| core clock, setup at SS with 5% OCV and 33 ps uncertainty | 1,111 ps | tile +134.9 ps (third routed tile); top +97.9 ps (final top) | `runs/signoff.rst`, `runs/clock_tree.rst` |
+| hold | met at SS, TT and FF | tile +25.6 / +12.5 / +4.7 ps (third routed tile); top +22.5 / +17.9 / +7.3 ps (final top) | `runs/signoff.rst`, `runs/clock_tree.rst` |
 | throughput | 16L/(L+16) = 12.8 symbols a cycle | 12.8 (6,144 symbols in 480 cycles) | `runs/bench.rst` |
 | latency, last sample in to last LLR out | at most 2L+42 = 170 cycles | 158 | `runs/bench.rst` |
 | window length | 48 or 64, nearest 26,000 cells a tile | 64 (25,006 cells at synthesis, 23,849 at 48) | `runs/sizing.rst` |
@@ -89,23 +84,24 @@ stamps).
 | channels between tiles | at most 12 um | 5.18 um between columns, 10.80 um between rows | `runs/place.rst` |
 | SLVT share | at most 32% of cells | tile 25.2% (third routed tile), top's own cells 7.1% (final top) | `runs/place.rst`, `runs/targets.rst` |
 | hold buffers | under 8% of the tile's cell area | 1.0% (third routed tile) | `runs/targets.rst`, `runs/tile_route.rst` |
-| port skew | 55.6 ps | tile 8.1 ps (third routed tile); top 21.7 ps (final top) | `runs/signoff.rst`, `runs/clock_tree.rst` |
-| flat timing across both final netlists | met in every mode at SS and FF | open: setup +90.8 ps at SS, hold -2.2 ps at FF on 8 tile outputs into the merge rank (final top and third routed tile) | `runs/flat_timing.rst` |
+| port skew | 55.6 ps | tile 8.1 ps (third routed tile); top 25.3 ps (final top) | `runs/signoff.rst`, `runs/clock_tree.rst` |
+| flat timing across both final netlists | met in every mode at SS and FF | open: setup +89.2 ps at SS, hold -3.3 ps at FF on 10 tile outputs into the merge rank (final top and third routed tile) | `runs/flat_timing.rst` |
 | scan chains | about 1,500 flops, one clock each | tile 1,563, 1,563 and 1,562, shift passes (third routed tile); top 51 chains, shift passes (final top) | `runs/scan_shift.rst` |
 | no control output unknown after reset | four-state simulation | passes on the third routed tile and the final top | `runs/four_state.rst` |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | `runs/coverage.rst` |
 | mutants | 26/30 and 14/20 | tile 29/30 and 19/20, top 30/30 and 17/20; top survivors 91 and 102 proved equivalent | `runs/mutants.rst` |
 | static IR drop | tile 1%, top 2% | tile 0.28% (third routed tile); top 1.31% (final top) | `runs/signoff.rst`, `runs/power_grid.rst` |
 | DRC, LVS, antenna | clean | tile and top clean (third routed tile, final top); the kit has no antenna rules | `runs/signoff.rst` |
-| slew | 320 ps data, 60 ps clock | open: tile none over, clock 49.2 ps at TT (third routed tile); top 5 data pins over at SS, worst 372 ps, clock 43.4 ps at TT (final top) | `runs/signoff.rst`, `runs/clock_tree.rst` |
+| slew | 320 ps data, 60 ps clock | tile none over, clock 49.2 ps at TT (third routed tile); top none over, clock 42.5 ps at TT (final top); open: 10 tile inputs at up to 267.5 ps against the tiles' 256 ps characterization | `runs/signoff.rst`, `runs/clock_tree.rst` |
 | detailed routing time of the tile | about 90 minutes on 8 threads | 11 min 12 s (third routed tile; 4 h 16 min before) | `runs/tile_route.rst` |
 
-Open: SIGNOFF PASS of the top (slew at five channel repeater inputs), the
-window bus and reset to tile row 3 against the tile's 400 ps input budget
-(R16, R18), flat timing (R20), the register port's cfg_clk tolerance (R28),
-and mutant survivors top 90 and tile 98 (undecided proofs) and tile 2 (no
-test). Release 1.0 is not declared. The open sign-off items are listed in
-`signoff/pending`, and the review findings in `doc/design_review.rst`.
+Open: flat hold at FF on tile outputs into the merge rank and the
+flat-against-view difference on tile inputs (R19, R20), the edge at 10 tile
+inputs, the window bus and reset to tile row 3 against the tile's 400 ps
+input budget (R16, R18), the register port's cfg_clk tolerance (R28), and
+mutant survivors top 90 and tile 98 (undecided proofs) and tile 2 (no
+test). The open items are listed in `signoff/pending`, and the review
+findings in `doc/design_review.rst`.
 
 ## Building and testing
 
