@@ -223,10 +223,11 @@ requirements, added R18 to R27.
        driving cell adds 23 to 25 ps to every minimum input arrival and the
        views' hold arcs take no derate.
      - serious
-     - Open. Sign-off hold at FF on the routed top with the tile's views and
-       flat hold at FF decide it; the top's hold repair works on row 0's
-       branches. The sign-off requires a driving cell for both min and max,
-       so it stays on the minimum side.
+     - Open. The final top (flow of commit 8b475af) meets hold at FF with
+       the tile's views (+7.3 ps, after the routed-database stage's 10 ps
+       margin), and misses it flat by 3.3 ps on 10 tile outputs into the
+       merge rank. The next step is a margin of 15 ps in that stage, which
+       covers the 11 ps by which flat reads worse there.
      - Sign-off and flat hold at FF on every tile pin.
    * - R20
      - The 25 ps flat-against-view allowance. On ``rst_n``, whose synchronous
@@ -237,8 +238,9 @@ requirements, added R18 to R27.
        rule.
      - serious
      - Open. Flat slack of at least 0 stays the closure criterion at both
-       levels; the allowance is reported per pin and reviewed on the first
-       top built with the delivered edges.
+       levels. On the final top, hold inside the tiles reads the same flat
+       as alone (+4.7 ps at FF), setup is met flat, and flat and view differ
+       by up to 47.5 ps on tile inputs at FF, beyond the allowance.
      - Flat timing with its per-pin comparison at SS and FF, tile-internal
        hold included.
    * - R21
