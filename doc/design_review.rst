@@ -239,8 +239,9 @@ requirements, added R18 to R27.
      - serious
      - Open. Flat slack of at least 0 stays the closure criterion at both
        levels. On the final top, hold inside the tiles reads the same flat
-       as alone (+4.7 ps at FF), setup is met flat, and flat and view differ
-       by up to 47.5 ps on tile inputs at FF, beyond the allowance.
+       as alone (+4.7 ps at FF), and setup is met flat; on tile inputs flat
+       setup slack reads up to 77.2 ps (SS) and 48.5 ps (FF) below the
+       view's, beyond the allowance.
      - Flat timing with its per-pin comparison at SS and FF, tile-internal
        hold included.
    * - R21
