@@ -227,7 +227,7 @@ views`` on that top.
        ``clock_slew_ps``
    * - reference arrival and port skew, SS, TT, FF
      - 234.7 / 173.8 / 139.0 ps; 8.6 / 7.0 / 6.0 ps
-     - core_clk 516.7 / 401.8 / 334.6 ps; 20.3 / 16.0 / 21.7 ps
+     - core_clk 519.8 / 404.3 / 336.9 ps; 25.3 / 19.4 / 23.9 ps
      - the views' clock pins and the integration notes (``make views``)
    * - slew, capacitance and fanout
      - none over the limits
