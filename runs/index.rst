@@ -173,6 +173,36 @@ did not keep.
      - 0 router violations
      - n/r
      - signoff, power_grid
+   * - third routed tile, flow of commit 6dc72e7
+     - tile
+     - GDS, whole sign-off (PASS)
+     - +134.9
+     - 0
+     - +4.7 ps at FF
+     - 0
+     - 0
+     - 4,026.1
+     - signoff, tile_route
+   * - final top, flow of commit 6dc72e7 (third routed tile's views)
+     - top
+     - GDS, whole sign-off (FAIL, electrical)
+     - +98.9
+     - 0
+     - +8.5 ps at FF
+     - 0
+     - 0
+     - 1,896.8
+     - signoff
+   * - final top, flow of commit 8b475af (third routed tile's views)
+     - top
+     - GDS, whole sign-off (PASS)
+     - +97.9
+     - 0
+     - +7.3 ps at FF
+     - 0
+     - 0
+     - 1,905.0
+     - signoff, flat_timing
 
 Other records: ``bench`` (bench and workload figures), ``mutants`` (mutant
 results and survivors), ``coverage`` (line and branch coverage),
