@@ -28,8 +28,11 @@ checks passed, both whole runs with `--record` (`runs/signoff.rst`).
 Release 1.0 is not declared: flat timing across both final netlists misses
 hold by 3.3 ps at FF on 10 tile outputs into the merge rank, and the edge at
 10 tile inputs reaches 267.5 ps against the 256 ps with which the tile is
-characterized. The RTL is frozen, with the tile and top outlines fixed as
-constants of the floorplan scripts (plan, RTL freeze).
+characterized. Both runs come from the stage-stamped flow in a working
+checkout; one `make signoff` from a clean checkout, which rebuilds both
+levels and runs every check in about three and a half hours, has not been
+run. The RTL is frozen, with the tile and top outlines fixed as constants
+of the floorplan scripts (plan, RTL freeze).
 
 Closure of the tile, all committed and described in `runs/` and
 `doc/plan.rst`:
