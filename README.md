@@ -63,9 +63,8 @@ hold +22.5 / +17.9 / +7.3 ps at SS / TT / FF, port skew 25.3 ps, drop
 pass on the final top, and 31 of its 32 target rows. Flat timing meets
 setup and misses hold by 3.3 ps at FF (`runs/flat_timing.rst`). The bench
 covers each reset alone in every cycle of a register-port transfer (review
-R26). CI passed on a clean clone of commit 6dc72e7 (4 lanes passed,
-0 failed); later commits change the top's routed-database stage, records
-and documents.
+R26). CI passed on a clean clone of commit 3dde247 (4 lanes passed,
+0 failed); later commits change records and documents only.
 
 Figures in the table below name their run: "third routed tile" (flow of
 commit 6dc72e7) and "final top" (flow of commit 8b475af), both signed off
@@ -122,7 +121,7 @@ It runs the model tests and the vector check, `signoff run --only
 lock,design,bench,mutants,coverage` on both levels, the tile flow through placement
 with its stage checks, the floorplan and scan check, and `signoff run --early`
 on both levels, in parallel lanes, and ends with a line `N passed, N failed`.
-A clean clone of commit 6dc72e7 passed it with an empty HOME (4 passed,
+A clean clone of commit 3dde247 passed it with an empty HOME (4 passed,
 0 failed), on a machine busy with flow runs.
 
 Other targets:
