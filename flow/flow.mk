@@ -19,9 +19,10 @@ flow_finish_run = $(call flow_finish,$(1)) run RUN_SCRIPT=$(CURDIR)/$(2) RUN_LOG
 # A stage reruns when the content of its inputs changes: the stamp is
 # rewritten only when the hash of the files and settings differs. Only the
 # files' contents enter the hash, never their paths, so that another
-# checkout of the same commit finds its stages up to date.
+# checkout of the same commit finds its stages up to date. Settings that a
+# recipe passes on the command line are the second argument.
 flow_stamp = mkdir -p $(@D) && sums=$$(sha256sum $(1)) && \
-	{ echo "$$sums" | cut -d' ' -f1 && echo '$(FLOW_DONT_USE) $(FLOW_CORES)'; } | sha256sum > $@.new && \
+	{ echo "$$sums" | cut -d' ' -f1 && echo '$(FLOW_DONT_USE) $(FLOW_CORES)$(if $(2), $(2))'; } | sha256sum > $@.new && \
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # A check keeps its report only when it passes.
@@ -100,12 +101,14 @@ $(TILE_RESULTS)/5_2_route.odb: $(TILE_STAMPS)/route.sha256
 # clock leaf over 60 ps at the slow corner is split: sign-off allows 60 ps at
 # TT, and the store's leaves of the third routed tile read 74 ps at SS and
 # 66.8 ps at TT.
+TILE_ECO := ECO_SOURCE=5_2_route ECO_SDC=5_1_grt.sdc ECO_OUTPUT=5_3_fillcell \
+	ECO_SLEW_MARGIN=20 ECO_HOLD_MARGIN=10 ECO_BUFFER_PERCENT=2 ECO_CLOCK_SLEW=60
+
 $(TILE_STAMPS)/eco.sha256: $(TILE_RESULTS)/5_2_route.odb FORCE
-	@$(call flow_stamp,$< $(TILE_SETTINGS) $(TILE_FINISH) flow/eco.tcl)
+	@$(call flow_stamp,$< $(TILE_SETTINGS) $(TILE_FINISH) flow/eco.tcl,$(TILE_ECO))
 
 $(TILE_RESULTS)/5_route.odb: $(TILE_STAMPS)/eco.sha256
-	$(call flow_finish_run,snook_tile,flow/eco.tcl,5_4_eco) ECO_SOURCE=5_2_route ECO_SDC=5_1_grt.sdc \
-		ECO_OUTPUT=5_3_fillcell ECO_SLEW_MARGIN=20 ECO_HOLD_MARGIN=10 ECO_BUFFER_PERCENT=2 ECO_CLOCK_SLEW=60
+	$(call flow_finish_run,snook_tile,flow/eco.tcl,5_4_eco) $(TILE_ECO)
 	$(call flow_finish,snook_tile) do-5_route do-5_route.sdc
 
 $(TILE_STAMPS)/final.sha256: $(TILE_RESULTS)/5_route.odb FORCE
@@ -203,17 +206,24 @@ $(TOP_RESULTS)/5_2_route.odb: $(TOP_STAMPS)/route.sha256
 	$(call flow_finish,snook_sod) do-5_2_route
 
 # repair on the routed top
-# The flow's constraints already hold the pins to 256 ps, 80% of the kit's
-# slew limit, so slew takes no further margin; hold keeps 10 ps. Buffers
-# whose loads read over 200 ps are replaced by BUFx12f before every net is
-# routed again, which stretched five channel nets to 326 to 372 ps.
+# The flow's constraints hold the pins to 256 ps, 80% of the kit's slew
+# limit. Routing every net again after the repair moved 10 tile inputs from
+# under 256 ps to up to 267.5 ps at SS (final top of commit 8b475af), so slew
+# is repaired to 10% below the 256 ps. Hold keeps 20 ps: with 10 ps the view
+# run read +7.3 ps at FF on tile outputs into the merge rank and flat timing
+# -3.3 ps, since flat and view differ there by about 11 ps (flat timing
+# record). Buffers whose loads read over 200 ps are replaced by BUFx12f
+# before every net is routed again, which stretched five channel nets to
+# 326 to 372 ps.
+TOP_ECO := ECO_SOURCE=5_2_route ECO_SDC=5_1_grt.sdc ECO_OUTPUT=5_3_fillcell \
+	ECO_SLEW_MARGIN=10 ECO_HOLD_MARGIN=20 ECO_BUFFER_PERCENT=2 \
+	ECO_FAR_SLEW=200 ECO_STRONG_BUFFER=BUFx12f_ASAP7_75t_L
+
 $(TOP_STAMPS)/eco.sha256: $(TOP_RESULTS)/5_2_route.odb FORCE
-	@$(call flow_stamp,$< $(TOP_SETTINGS) $(TOP_FINISH) flow/eco.tcl)
+	@$(call flow_stamp,$< $(TOP_SETTINGS) $(TOP_FINISH) flow/eco.tcl,$(TOP_ECO))
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/eco.sha256
-	$(call flow_finish_run,snook_sod,flow/eco.tcl,5_4_eco) ECO_SOURCE=5_2_route ECO_SDC=5_1_grt.sdc \
-		ECO_OUTPUT=5_3_fillcell ECO_SLEW_MARGIN=0 ECO_HOLD_MARGIN=10 ECO_BUFFER_PERCENT=2 \
-		ECO_FAR_SLEW=200 ECO_STRONG_BUFFER=BUFx12f_ASAP7_75t_L
+	$(call flow_finish_run,snook_sod,flow/eco.tcl,5_4_eco) $(TOP_ECO)
 	$(call flow_finish,snook_sod) do-5_route do-5_route.sdc
 
 $(TOP_STAMPS)/final.sha256: $(TOP_RESULTS)/5_route.odb $(TILE_RESULTS)/6_final.gds FORCE
