@@ -16,6 +16,13 @@ if {$source == "6_final"} {
 # write_timing_model counts a port's driving cell into every arc, so the
 # views are written without drivers. A driver's input edge is the edge that
 # the top delivers at the pin, and the view is characterized with it there.
+# The constraints give the scan ports a driver without an edge, and the view
+# then took an ideal edge: on the final top of commit 8b475af flat setup on
+# scan_in read up to 77.2 ps below the view's at SS, with edges up to 202 ps.
+# Those ports reach the tile through the top's repeaters as well, so their
+# slow edge is ABSTRACT_INPUT_EDGE, the edge that the top guarantees at every
+# tile input; their fast edge stays ideal, which reads hold early.
+set ::abstract_unedged {}
 rename set_driving_cell set_driving_cell_kept
 proc set_driving_cell {args} {
   set range {}
@@ -32,11 +39,20 @@ proc set_driving_cell {args} {
   }
   if {$edge ne ""} {
     set_input_transition {*}$range $edge [lindex $args end]
+  } else {
+    lappend ::abstract_unedged [lindex $args end]
   }
 }
 read_sdc $::env(SDC_FILE)
 rename set_driving_cell {}
 rename set_driving_cell_kept set_driving_cell
+if {[llength $::abstract_unedged] == 0} {
+  error "abstract: the constraints name no driver without an edge"
+}
+foreach ports $::abstract_unedged {
+  puts "abstract: [llength $ports] inputs at a $::env(ABSTRACT_INPUT_EDGE) ps slow edge"
+  set_input_transition -max $::env(ABSTRACT_INPUT_EDGE) $ports
+}
 
 # The port budgets count from the mean clock arrival, so the parasitics come
 # before the constraints, and again after their loads.

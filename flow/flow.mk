@@ -123,13 +123,17 @@ $(TILE_RESULTS)/6_final.gds: $(TILE_STAMPS)/final.sha256
 TILE_VIEW_SOURCE ?= 6_final
 TILE_VIEW_INPUTS := $(if $(filter 6_final,$(TILE_VIEW_SOURCE)),$(TILE_RESULTS)/6_final.gds,$(TILE_REPORTS)/3_place_check.txt)
 
+# Every tile input comes through the top's repeaters, which bring it an edge
+# of at most 256 ps (plan, Clocking and resets).
+TILE_ABSTRACT := ABSTRACT_SOURCE=$(TILE_VIEW_SOURCE) ABSTRACT_INPUT_EDGE=256
+
 $(TILE_STAMPS)/abstract.sha256: $(TILE_VIEW_INPUTS) FORCE
-	@$(call flow_stamp,$(TILE_RESULTS)/$(TILE_VIEW_SOURCE).odb $(TILE_SETTINGS) flow/abstract.tcl)
+	@$(call flow_stamp,$(TILE_RESULTS)/$(TILE_VIEW_SOURCE).odb $(TILE_SETTINGS) flow/abstract.tcl,$(TILE_ABSTRACT))
 
 $(TILE_RESULTS)/snook_tile.lef: $(TILE_STAMPS)/abstract.sha256
-	$(call flow_run,snook_tile,flow/abstract.tcl,6_8_abstract_slow) ABSTRACT_CORNER=slow ABSTRACT_SOURCE=$(TILE_VIEW_SOURCE)
-	$(call flow_run,snook_tile,flow/abstract.tcl,6_9_abstract_fast) ABSTRACT_CORNER=fast ABSTRACT_SOURCE=$(TILE_VIEW_SOURCE)
-	$(call flow_run,snook_tile,flow/abstract.tcl,6_9_abstract_typical) ABSTRACT_CORNER=typical ABSTRACT_SOURCE=$(TILE_VIEW_SOURCE)
+	$(call flow_run,snook_tile,flow/abstract.tcl,6_8_abstract_slow) ABSTRACT_CORNER=slow $(TILE_ABSTRACT)
+	$(call flow_run,snook_tile,flow/abstract.tcl,6_9_abstract_fast) ABSTRACT_CORNER=fast $(TILE_ABSTRACT)
+	$(call flow_run,snook_tile,flow/abstract.tcl,6_9_abstract_typical) ABSTRACT_CORNER=typical $(TILE_ABSTRACT)
 
 .PHONY: tile-synth tile-floorplan tile-place tile-cts tile-grt tile-route tile-final tile-abstract
 tile-synth: $(TILE_RESULTS)/1_synth.odb

@@ -28,18 +28,46 @@ read_spef $stem.spef
 
 # constraints
 # write_timing_model counts a port's driving cell into every arc, so the
-# views are written from the constraints without drivers. The port budgets
-# count from the mean clock arrival, so the parasitics come before the
-# constraints, and again after their loads.
+# views are written from the constraints without drivers. A driver's input
+# edge stays as the port's edge, as in the flow's views (flow/abstract.tcl),
+# and where VIEWS_INPUT_EDGE is set, inputs whose driver has no edge take it
+# as their slow edge. The port budgets count from the mean clock arrival, so
+# the parasitics come before the constraints, and again after their loads.
 set ::clock_tree_built 1
 set ::drivers {}
+set ::unedged {}
 rename set_driving_cell set_driving_cell_kept
 proc set_driving_cell {args} {
   lappend ::drivers $args
+  set range {}
+  set edge ""
+  for {set index 0} {$index < [llength $args] - 1} {incr index} {
+    switch -- [lindex $args $index] {
+      -min - -max {
+        lappend range [lindex $args $index]
+      }
+      -input_transition_rise {
+        set edge [lindex $args [incr index]]
+      }
+    }
+  }
+  if {$edge ne ""} {
+    set_input_transition {*}$range $edge [lindex $args end]
+  } else {
+    lappend ::unedged [lindex $args end]
+  }
 }
 read_sdc $::env(VIEWS_SDC)
 rename set_driving_cell {}
 rename set_driving_cell_kept set_driving_cell
+if {[info exists ::env(VIEWS_INPUT_EDGE)]} {
+  if {[llength $::unedged] == 0} {
+    error "$level $corner: the constraints name no driver without an edge"
+  }
+  foreach ports $::unedged {
+    set_input_transition -max $::env(VIEWS_INPUT_EDGE) $ports
+  }
+}
 read_spef $stem.spef
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
@@ -119,9 +147,9 @@ proc clock_figures {frame} {
   return $figures
 }
 
-# The timing model has an ideal edge at the clock pin, and so have these
-# figures and the output times.
-set at_pin [clock_figures "ideal edge at the pin"]
+# The timing model takes the edge that the constraints give the clock pin,
+# ideal where they give none, and so do these figures and the output times.
+set at_pin [clock_figures "the model's edge at the pin"]
 
 # clock to output
 # The timing model keeps one clock-to-output arc, from the late path and
@@ -199,7 +227,7 @@ set names {reference_clock_arrival port_skew port_registers driven_reference_clo
 set defines [join [lmap name $names {
   format "  define (%s, pin, %s);\n" $name [expr {$name eq "port_registers" ? "integer" : "float"}]
 }] ""]
-set note "reference_clock_arrival: mean clock arrival at the level's own registers for an ideal edge at this pin (ps); port_skew: largest distance of a port register's arrival from that mean (ps); driven_*: the same with the drivers of the constraints; run: $::env(VIEWS_RUN)"
+set note "reference_clock_arrival: mean clock arrival at the level's own registers for the model's edge at this pin, the constraints' edge or an ideal one where they give none (ps); port_skew: largest distance of a port register's arrival from that mean (ps); driven_*: the same with the drivers of the constraints; run: $::env(VIEWS_RUN)"
 if {![regsub {comment\s*: "";\n} $text "comment : \"$note\";\n$defines" text]} {
   error "no library comment in $stem.lib"
 }

@@ -27,7 +27,7 @@ views_session = rm -f $(VIEWS_DIR)/$(1)/MANIFEST; test $(words $(call views_kit_
 	{ VIEWS_LEVEL=$(1) VIEWS_CORNER=$(2) VIEWS_OUT=$(abspath $(VIEWS_DIR))/$(1)/$(2).work \
 	  VIEWS_ODB=$(abspath $(3))/6_final.odb VIEWS_SDC=$(CURDIR)/flow/$(1)/flow.sdc \
 	  VIEWS_LIBS='$(call views_libs,$(1),$(2))' VIEWS_RULES=$(VIEWS_RULES) VIEWS_RUN='$(VIEWS_RUN)' \
-	  PROJECT_ROOT=$(CURDIR) ABSTRACT_CORNER=$(2) \
+	  PROJECT_ROOT=$(CURDIR) ABSTRACT_CORNER=$(2) $(if $(filter snook_tile,$(1)),VIEWS_INPUT_EDGE=256) \
 	  openroad -threads $(VIEWS_THREADS) -no_splash -exit $(CURDIR)/flow/views.tcl > session.log 2>&1 && \
 	  echo 'read_liberty $(1)_$(2).lib' > read_back.tcl && sta -no_splash -exit read_back.tcl > read_back.log 2>&1; } || \
 	{ tail -n 20 session.log read_back.log 2>/dev/null; echo "views: the $(1) $(2) session failed, see $(VIEWS_DIR)/$(1)/$(2).work"; exit 1; }; \
