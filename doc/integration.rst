@@ -81,9 +81,13 @@ loaded, because with several corners loaded the fast view takes the slow
 corner's clock to output. The constraints are read without their driving
 cells, whose delay the timing model would otherwise add to every arc.
 The arcs of the timing model are not derated, and its setup and hold
-constraints are single values. Because the constraints give the top's
-inputs a driving cell and no edge, the top's input arcs are characterized
-with an ideal edge at the pins. The port times below come from the timer
+constraints are single values. Where the constraints give a driving cell an
+input edge, the model is characterized with that edge at the pin. The
+tile's clock pin takes 50, 40 and 35 ps at SS, TT and FF, and its other
+inputs 256 ps for setup, the edge that the top's repeaters deliver, and the
+clock's edge for hold, with an ideal edge for hold on the scan ports. The
+top's constraints give its inputs a driving cell and no edge, so the top's
+input arcs are characterized with an ideal edge at the pins. The port times below come from the timer
 in the same session, in the functional mode, with the constraints' 5%
 derates and loads.
 

@@ -318,7 +318,7 @@ its extracted parasitics.
 
 The top's tree delivers the clock to every tile pin with an edge of at most
 50 ps at SS, 40 ps at TT and 35 ps at FF, and the top's repeaters bring the
-window bus and the reset to the tile pins with an edge of at most 256 ps,
+window bus, the reset and the scan links to the tile pins with an edge of at most 256 ps,
 80% of the 320 ps slew limit. The tile's constraints drive its pins from a
 BUFx4 that receives these edges, which stands for the top's last buffer, and
 the tile is timed and repaired so. Its timing views are characterized with

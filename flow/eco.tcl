@@ -139,7 +139,37 @@ if {[info exists ::env(ECO_FAR_SLEW)]} {
   puts "eco: $upsized buffers with loads over $::env(ECO_FAR_SLEW) ps replaced by $::env(ECO_STRONG_BUFFER)"
 }
 eco_legalize $block $masters
+
+# registers behind the blocks
+# Flat timing reads hold on paths out of a tile about 11 ps worse at FF
+# than the top does with the tile's views, so the registers that tile
+# outputs feed carry ECO_BLOCK_HOLD of hold uncertainty in place of the
+# clock's while hold is repaired.
+set block_clocks {}
+if {[info exists ::env(ECO_BLOCK_HOLD)]} {
+  set block_masters {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend block_masters "ref_name == [[$inst getMaster] getName]"
+    }
+  }
+  set blocks [get_cells -filter [join [lsort -unique $block_masters] " || "] *]
+  set block_outputs [get_pins -of_objects $blocks -filter "direction == output"]
+  set block_ends {}
+  foreach path [find_timing_paths -through $block_outputs -path_delay min -group_path_count 100000 -endpoint_path_count 1] {
+    lappend block_ends [get_property $path endpoint]
+  }
+  set block_clocks [get_pins -of_objects [get_cells -of_objects $block_ends] -filter "is_clock"]
+  if {[llength $block_clocks] == 0} {
+    error "eco: no register behind [llength $blocks] blocks"
+  }
+  puts "eco: [llength $block_clocks] registers behind [llength $blocks] blocks at $::env(ECO_BLOCK_HOLD) ps of hold uncertainty"
+  set_clock_uncertainty -hold $::env(ECO_BLOCK_HOLD) $block_clocks
+}
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent $::env(ECO_BUFFER_PERCENT)
+if {[llength $block_clocks] > 0} {
+  unset_clock_uncertainty -hold $block_clocks
+}
 eco_legalize $block $masters
 check_placement
 

@@ -213,14 +213,17 @@ $(TOP_RESULTS)/5_2_route.odb: $(TOP_STAMPS)/route.sha256
 # The flow's constraints hold the pins to 256 ps, 80% of the kit's slew
 # limit. Routing every net again after the repair moved 10 tile inputs from
 # under 256 ps to up to 267.5 ps at SS (final top of commit 8b475af), so slew
-# is repaired to 10% below the 256 ps. Hold keeps 20 ps: with 10 ps the view
+# is repaired to 10% below the 256 ps. Hold keeps 10 ps. With that the view
 # run read +7.3 ps at FF on tile outputs into the merge rank and flat timing
 # -3.3 ps, since flat and view differ there by about 11 ps (flat timing
-# record). Buffers whose loads read over 200 ps are replaced by BUFx12f
+# record), so the registers behind the tiles are repaired with 20 ps of hold
+# uncertainty in place of the constraints' 8 ps. A 20 ps margin everywhere
+# found 1,002 endpoints short and ran out of buffers (RSZ-0060), 93 of them
+# behind the tiles. Buffers whose loads read over 200 ps are replaced by BUFx12f
 # before every net is routed again, which stretched five channel nets to
 # 326 to 372 ps.
 TOP_ECO := ECO_SOURCE=5_2_route ECO_SDC=5_1_grt.sdc ECO_OUTPUT=5_3_fillcell \
-	ECO_SLEW_MARGIN=10 ECO_HOLD_MARGIN=20 ECO_BUFFER_PERCENT=2 \
+	ECO_SLEW_MARGIN=10 ECO_HOLD_MARGIN=10 ECO_BLOCK_HOLD=20 ECO_BUFFER_PERCENT=2 \
 	ECO_FAR_SLEW=200 ECO_STRONG_BUFFER=BUFx12f_ASAP7_75t_L
 
 $(TOP_STAMPS)/eco.sha256: $(TOP_RESULTS)/5_2_route.odb FORCE
