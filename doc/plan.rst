@@ -332,12 +332,17 @@ Flat timing, with the tiles' routed netlists and parasitics in place and
 the port budgets counted from the same reference, must agree with the top's
 timing with the tile's views within 1 ps on the top's own paths. On every
 path into or out of a tile, flat slack may fall short of the view's by at
-most 25 ps at either corner, and it may exceed it by any amount, because
-the views take the slow bus edge for setup and the clock's edge for hold.
-The 25 ps covers the 5% derate on the tile's own clock tree and first gates,
-which the check arcs of a view do not take (about 10 ps of the tile's
-insertion at SS), and a clock edge at the tile pin that differs from the
-characterized one by up to the 50 ps allowed above.
+most 35 ps at SS and 25 ps at FF, and it may exceed it by any amount,
+because the views take the slow bus edge for setup. The arcs of a view take
+no derate, so the 5% on the tile's own part of the path is missing from
+them: the capture or launch insertion (236 ps at SS, 144 ps at FF) and the
+gates between the pin and the first register (about 170 ps at SS and
+100 ps at FF on the window bus) give about 20 ps at SS and 12 ps at FF. A
+hold edge at the tile pin sharper than the characterized clock edge, and a
+clock edge that differs from the characterized one, add up to 10 ps more.
+A top register that a tile also feeds counts as a path out of a tile.
+The flat timing check fails on negative slack only. Its comparison with
+the views is read against these figures in the run record.
 
 The port budgets count from the block's reference arrival, the mean clock
 arrival at the top's own registers with the tiles left out, and every port

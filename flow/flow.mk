@@ -217,13 +217,13 @@ $(TOP_RESULTS)/5_2_route.odb: $(TOP_STAMPS)/route.sha256
 # run read +7.3 ps at FF on tile outputs into the merge rank and flat timing
 # -3.3 ps, since flat and view differ there by about 11 ps (flat timing
 # record), so the registers behind the tiles are repaired with 20 ps of hold
-# uncertainty in place of the constraints' 8 ps. A 20 ps margin everywhere
-# found 1,002 endpoints short and ran out of buffers (RSZ-0060), 93 of them
-# behind the tiles. Buffers whose loads read over 200 ps are replaced by BUFx12f
-# before every net is routed again, which stretched five channel nets to
-# 326 to 372 ps.
+# uncertainty in place of the constraints' 8 ps. That leaves some 640
+# endpoints short, and with the slew repair's 125 buffers the stage ran out
+# of 2% of the cells (RSZ-0060), so it may add 5%. Buffers whose loads read
+# over 200 ps are replaced by BUFx12f before every net is routed again,
+# which stretched five channel nets to 326 to 372 ps.
 TOP_ECO := ECO_SOURCE=5_2_route ECO_SDC=5_1_grt.sdc ECO_OUTPUT=5_3_fillcell \
-	ECO_SLEW_MARGIN=10 ECO_HOLD_MARGIN=10 ECO_BLOCK_HOLD=20 ECO_BUFFER_PERCENT=2 \
+	ECO_SLEW_MARGIN=10 ECO_HOLD_MARGIN=10 ECO_BLOCK_HOLD=20 ECO_BUFFER_PERCENT=5 \
 	ECO_FAR_SLEW=200 ECO_STRONG_BUFFER=BUFx12f_ASAP7_75t_L
 
 $(TOP_STAMPS)/eco.sha256: $(TOP_RESULTS)/5_2_route.odb FORCE

@@ -21,9 +21,30 @@ MUTANTS = {
     "top_102": ("rtl/snook_window_ctrl.sv", [
         (301, "bwd_stage_read <= '0;", 304),
     ]),
+    "tile_2": ("rtl/snook_fwd_bmu.sv", [
+        (58, "(residue_q[iu] != 5'd0)", "1'b1"),
+    ]),
+    "top_90": ("rtl/snook_window_ctrl.sv", [
+        (148, "fwd_index == INDEX_BITS'(LAST_STEP)", "1'b1"),
+    ]),
+    "tile_98": ("rtl/snook_window_ctrl.sv", [
+        (232, "store_write <= 1'b0;", 236),
+    ]),
     # a mutation that does change a port, for a proof's failing run
     "bad_slot_bank": ("rtl/snook_regfile.sv", [
         (60, "beat_write && beat_bank == 1'(bank)", "beat_write"),
+    ]),
+    "bad_fwd_free": ("rtl/snook_window_ctrl.sv", [
+        (148, "!fwd_read || fwd_index == INDEX_BITS'(LAST_STEP)", "!fwd_read"),
+    ]),
+    "bad_dealer_stride": ("rtl/snook_dealer.sv", [
+        (66, "target + 1'b1", "target + 2'd2"),
+    ]),
+    "bad_backward_delay": ("rtl/snook_window_ctrl.sv", [
+        (55, "BACKWARD_DELAY = 2;", "BACKWARD_DELAY = 1;"),
+    ]),
+    "bad_store_read": ("rtl/snook_window_ctrl.sv", [
+        (302, "store_read <= 1'b0;", 305),
     ]),
 }
 
@@ -63,6 +84,10 @@ def main():
 
     if args.tile:
         tile = (ROOT / "rtl/snook_tile.sv").read_text()
+        top = (ROOT / "rtl/snook_sod.sv").read_text()
+        if not re.search(rf"^  {module} ", tile, re.M) and len(re.findall(rf"^  {module} ", top, re.M)) == 1:
+            print(f"{args.name}: {module} sits in the top, so no tile is written")
+            return
         if len(re.findall(rf"^  {module} ", tile, re.M)) != 1 or tile.count("module snook_tile\n") != 1:
             sys.exit(f"expected one instance of {module} in rtl/snook_tile.sv")
         tile = re.sub(rf"^  {module} ", f"  {module}_mutant ", tile, flags=re.M)
