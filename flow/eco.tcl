@@ -113,7 +113,14 @@ if {$slow_clock_pins > 0} {
   source $::env(PROJECT_ROOT)/flow/clock_leaves.tcl
   puts "eco: [split_clock_leaves $::env(ECO_CLOCK_SLEW)] clock leaves split"
 }
-repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
+# Routed again, a long net can drop to thinner layers: on the top of commit
+# c526222 a 170 um net from one BUFx12f read 405 ps at its far end. Nets
+# longer than ECO_MAX_WIRE are split before routing.
+set wire_limit {}
+if {[info exists ::env(ECO_MAX_WIRE)]} {
+  set wire_limit [list -max_wire_length $::env(ECO_MAX_WIRE)]
+}
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) {*}$wire_limit
 
 # far loads of long nets
 # Routing every net again moves long nets: on the final top of commit
