@@ -116,87 +116,146 @@ on reasoning and scratch runs, not on a proof.
 Survivors taken up again
 ------------------------
 
-Each of the five survivors was given either a test or a proof that it cannot
-change a port of the level where it was drawn. A proof compares the unit as
-written with the unit that carries the mutation, in a miter of the two under
-SBY, with every register starting at 0 as in the mutants check's own proofs,
-the ICG model of the testbench folder, ``multiclock on`` and the engine
-``abc scorr; pdr``. ``tests/cases/mutants/mutate.py`` writes the mutated unit
-from the RTL at the line that ``mutants.csv`` names and stops when that line
-no longer holds the expected text. Each proof file also holds a task on a bad
-input that must fail, and ``make mutant-proofs`` runs both tasks of every
-proof:
+Each of the five survivors now has a proof that it cannot change a port of
+the level where it was drawn. ``tests/cases/mutants/mutate.py`` writes the
+mutated unit from the RTL at the line that ``mutants.csv`` names and stops
+when that line no longer holds the expected text. In every proof the registers
+start at 0, as in the mutants check's own proofs, the clock gates use the ICG
+model of the testbench folder under ``multiclock on``, and ``test_mode`` is
+held at 0. Every proof file holds at least one task on a bad input that must
+fail, and ``make mutant-proofs`` runs every task of every proof:
 
 .. code-block:: text
 
    make mutant-proofs MUTANT_PROOFS_DIR=<scratch folder>
 
+Top 102 and top 91 are miters of the unit as written and the unit with the
+mutation, solved by ``abc scorr; pdr``. Top 90 and tile 98 rest on a count
+over a whole window (the dealer deals 80 beats before it comes back to a tile,
+and a store entry is written again before it is read), which PDR did not find
+on the whole miter in 15 and 30 minutes. Each of them is split. An invariant of
+the unit as written is proved first by k-induction (``smtbmc yices``) over
+enough steps to span a window. The miter is then proved by PDR with that
+invariant as an assumption. The assumption names only ports of the unit as
+written, so the two tasks together cover the unit in its place. In the
+induction tasks the clock toggles at every step, because a clock that stalls
+would let the induction hold an unreachable state for as long as it likes, and
+a step is then half a cycle.
+
 .. list-table::
    :header-rows: 1
 
    * - level and number
-     - answer
-     - what the proof covers
+     - task
+     - what the task proves
      - result
      - bad input, which must fail
    * - top 102
-     - proved
+     - ``proof``
      - the window controller of tile 10 with and without the mutation, fed
        through the top's reset pipeline and the tile's reset register, with
-       ``core_rst_n`` sampled low at three edges or more, ``test_mode`` at 0
-       and every other input free
-     - PASS, PDR converged at frame 29 in 0.3 s
-     - a core reset of two edges: FAIL at frame 157 (about 78 core cycles)
+       ``core_rst_n`` sampled low at three edges or more and every other
+       input free, has matching outputs
+     - PASS, PDR at frame 30 in 1 s
+     - a core reset of two edges: FAIL at step 157
    * - top 91
-     - proved
+     - ``proof``
      - the tile with its branch-metric, ACS and LLR units cut out, so that
        their inputs are compared and their outputs are shared inputs of both
-       tiles; every tile input free, ``test_mode`` at 0
-     - PASS, PDR converged at frame 308 after 539 s
-     - slot writes that ignore the bank: FAIL at frame 13
+       tiles, every tile input free, has matching outputs
+     - PASS, PDR at frame 303 in 581 s
+     - slot writes that ignore the bank: FAIL at step 9
    * - top 90
-     - not proved
-     - the dealer, the top's reset pipeline and the window controller of
-       tile 10, with the credit returns free
-     - undecided, PDR timed out at 900 s in frame 76
-     - a forward pass that ignores its last step: FAIL at frame 363 (364 s)
+     - ``spacing``
+     - tile 10's window controller as written, behind the top's reset
+       pipeline and dealer, with the core reset and the credit returns free,
+       completes a window only while its forward pass is idle or in its last
+       step, and its pending flag never rises
+     - PASS, induction at 170 steps (85 cycles) in 24 s
+     - a dealer that steps two tiles at a time: FAIL at step 160
+   * - top 90
+     - ``proof``
+     - the window controller with and without the mutation, every input
+       free, has matching outputs while a window completes only as
+       ``spacing`` proves
+     - PASS, PDR at frame 371 in 177 s
+     - a forward pass that ignores its last step: FAIL at step 163
    * - tile 98
-     - not proved
-     - as for top 91
-     - undecided, no PDR pass converged in 30 min
-     - not run
+     - ``store``
+     - the window controller as written, every input free, never reads a
+       store entry between a reset and the next write of that entry (the
+       entry is a free constant, so the proof holds for each of them)
+     - PASS, induction at 264 steps (132 cycles) in 43 s
+     - a backward pass that starts a cycle earlier: FAIL at step 172
+   * - tile 98
+     - ``control``
+     - the window controller with and without the mutation, every input
+       free, has matching outputs except ``store_write``, and the mutant adds
+       a store write only in the cycle after a reset cycle
+     - PASS, PDR at frame 1 in 0 s
+     - a lost reset of ``store_read``: FAIL at step 171
+   * - tile 98
+     - ``regfile``
+     - two register files whose store writes differ as ``control`` proves
+       and whose reads meet no entry that ``store`` excludes have matching
+       outputs, and their stores differ only in such entries
+     - PASS, PDR at frame 6 in 360 s
+     - the same without the condition on reads: FAIL at step 5
    * - tile 2
-     - no test found
-     - search of the model with the mutation
-     - see below
-     - not applicable
+     - ``tile_2_forward.py``
+     - the model's forward recursion under the tie rule as written and under
+       the mutant rule reaches no pair of states whose metrics differ, or
+       whose survivors differ at a state less than 63 above the best, for
+       any of the 32 taps
+     - PASS, every tap closed without a difference, at most 1,032,418
+       pairs and depth 57
+     - the upper symbol at every tie: a difference at the first step for
+       taps -16, 3 and 15
+   * - tile 2
+     - ``llr``
+     - the LLR unit, given the same inputs except for survivor bits of
+       states whose metric is 63, and a metric of 0 for some state, has
+       matching outputs
+     - PASS, PDR at frame 5 in 14 s
+     - survivor bits that also differ at a metric of 62: FAIL at step 4
 
-A window controller whose outputs match in every cycle leaves the tile, and
-so the top, unchanged, because the rest of the tile is the same logic fed the
-same values. The cut tile is sound for the same reason: two tiles whose
-datapath inputs match in every cycle also have matching datapath outputs.
+The three tasks of tile 98 cover the window controller and the register file
+together, and the other units of the tile take their inputs from these two
+alone, so the tile's ports match. The cut tile of top 91 is sound for the same
+reason: two tiles whose datapath inputs match in every cycle also have
+matching datapath outputs. Top 91 holds only in functional mode. With
+``test_mode`` free the proof fails in 5 cycles: the open clock gates load the
+beat registers without a strobe, and the mutant's slot then takes a beat that
+the original does not.
 
-Top 91 holds only in functional mode. With ``test_mode`` free the proof
-fails in 5 cycles: the open clock gates load the beat registers without a
-strobe, and the mutant's slot then takes a beat that the original does not.
+Tile 2 takes the upper symbol when both symbols of a subset lie at a distance
+of exactly 64, where both branch metrics saturate at 63, so only the survivor
+bit of the state that the tie decides can change. For each tap,
+``tests/cases/mutants/tile_2_forward.py`` visits every pair of normalized
+forward metrics and survivor bits that a pass reaches from its start under
+both rules, until no new pair appears. It checks its vectorized step against
+the model's ``add_compare_select`` at every depth. The mutant splits a
+survivor in 73,774 of the transitions visited, always at a state 63 above
+the best, and only at taps that are multiples of 4, since a tie at 64 needs
+the tap times an odd symbol to be a multiple of 4. The
+``llr`` task shows on the RTL that such a survivor changes no LLR: every path
+through that state is at least as long as the path into the same symbol from
+the state at 0, since a branch metric is at most 63. The forward half of this
+answer rests on the model, which the benches hold bit-exact with the RTL, and
+not on a proof of the RTL's forward units. A miter of the forward
+branch-metric unit and ACS with and without the mutation did not get past
+five steps of BMC in 15 minutes (``smtbmc yices``), and PDR stalled at frame
+5, so that half stays on the model. The backward units and the backward
+branch metrics that the LLR unit reads are not touched by the mutation.
 
-Top 90 and tile 98 stay survivors. Both rest on a count over a whole window
-(the dealer deals 80 beats before it comes back to a tile, and every store
-entry is written again before it is read), which PDR did not find within the
-time allowed. The bad-input task of top 90 shows that the harness reaches the
-case.
+The mutants check of the sign-off is not changed by these proofs, since its
+own proof of each mutant gives up after about a minute. Its scores stay at
+29/30 and 19/20 for the tile and 30/30 and 17/20 for the top.
 
-For tile 2 a scratch copy of the model took the upper symbol at a forward tie
-at a distance of exactly 64 and compared raw LLRs with the model as written.
-Random windows of taps that are multiples of 4, with samples drawn to fall on
-such ties or at the extremes, gave a differing forward store in 2,000 of the
-first 7,321 windows, and short bursts on a quiet line gave one in 1,405 of
-130,000 windows. None changed a raw LLR, so the bench gained no vector. The survivor
-still rests on the reasoning above.
-
-The proofs ran from the working tree on top of c9a8b49 with one thread, and
-``make mutant-proofs`` took 13 min 21 s for both proofs and their failing
-tasks.
+``make mutant-proofs`` ran from the working tree on top of c526222 and took
+33 min 19 s for all five proofs, their failing tasks and the forward search. The
+SBY tasks ran one after another, with two processes for an induction task, and
+the forward search ran on three processes.
 
 .. list-table::
    :header-rows: 1
@@ -207,12 +266,12 @@ tasks.
      - left
    * - tile
      - 2, 98
+     - 2 (forward half on the model), 98
      - none
-     - 2, 98
    * - top
      - 90, 91, 102
-     - 91, 102
-     - 90
+     - 90, 91, 102
+     - none
 
 Reset guard of the assertions
 -----------------------------

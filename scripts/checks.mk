@@ -84,8 +84,10 @@ checks-bad: $(CHECKS_MODELS)/kit_cells.v $(CHECKS_MODELS)/liberty_cells.v
 # Each proof also runs a task on a bad input that must fail, so a proof that
 # passes for every input shows up. An undecided or timed-out task fails.
 MUTANT_PROOFS_DIR ?= build/mutant-proofs
-MUTANT_PROOFS ?= top_102 top_91
-MUTANT_SOURCES := top_91 top_102 bad_slot_bank
+MUTANT_PROOFS ?= top_102 top_91 top_90 tile_98 tile_2
+MUTANT_SOURCES := top_91 top_102 top_90 tile_98 tile_2 bad_slot_bank bad_fwd_free bad_dealer_stride \
+                  bad_backward_delay bad_store_read
+MUTANT_FORWARD_JOBS ?= 3
 
 .PHONY: mutant-proofs
 
@@ -98,3 +100,5 @@ mutant-proofs:
 	for proof in $(MUTANT_PROOFS); do \
 	  MUTANT_DIR=$(abspath $(MUTANT_PROOFS_DIR)) sby -f --sequential --prefix $(MUTANT_PROOFS_DIR)/$$proof tests/cases/mutants/$$proof.sby || exit 1; \
 	done
+	python3 tests/cases/mutants/tile_2_forward.py --rule any_tie --taps -16 3 15
+	python3 tests/cases/mutants/tile_2_forward.py --jobs $(MUTANT_FORWARD_JOBS)

@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 """Write the RTL of one surviving mutant, or of a known-bad mutation, as a renamed module.
 
-With --tile, also write the tile with the renamed unit in place of its own.
+With --tile, also write the tile with the renamed unit in place of its own, for a unit
+of the tile.
 """
 
 import argparse
