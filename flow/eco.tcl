@@ -127,8 +127,35 @@ repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_M
 # 6dc72e7 a channel repeater's input went from 277 ps to 372 ps at SS behind
 # a BUFx2 that repair had left. A buffer whose load reads over ECO_FAR_SLEW
 # on the extracted wires is replaced by the strongest buffer before routing.
+# The nets that repair has just made carry no extracted wires, and on the
+# top of commit a00cf80 two BUFx2 that it placed, and two BUFx3 port
+# buffers, drove 90 um nets to 333 ps once routed. A buffer weaker than
+# x12 whose data net spans more than ECO_FAR_SPAN (half the perimeter of
+# its pins' box) is replaced as well.
+proc eco_span {block net} {
+  set xs {}
+  set ys {}
+  foreach pin [get_pins -of_objects $net] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {[llength $xs] < 2} {
+    return 0.0
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  set span [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]
+  return [expr {double($span) / [$block getDbUnitsPerMicron]}]
+}
+
 if {[info exists ::env(ECO_FAR_SLEW)]} {
   set upsized 0
+  set spanned 0
   foreach cell [get_cells -hierarchical -filter {ref_name =~ BUFx*}] {
     if {[get_property $cell ref_name] eq $::env(ECO_STRONG_BUFFER)} {
       continue
@@ -138,12 +165,21 @@ if {[info exists ::env(ECO_FAR_SLEW)]} {
     foreach load [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter {direction == input}] {
       set worst [expr {max($worst, [get_property $load slew_max])}]
     }
-    if {$worst > $::env(ECO_FAR_SLEW)} {
+    set net [get_nets -of_objects $output]
+    if {$worst <= $::env(ECO_FAR_SLEW) && [info exists ::env(ECO_FAR_SPAN)]
+        && [regexp {^BUFx([0-9]+)} [get_property $cell ref_name] -> drive] && $drive < 12
+        && [sta::sta_to_db_net $net] ne "NULL" && [[sta::sta_to_db_net $net] getSigType] ne "CLOCK"
+        && [eco_span $block $net] > $::env(ECO_FAR_SPAN)} {
+      set worst $::env(ECO_FAR_SLEW)
+      incr spanned
+    }
+    if {$worst >= $::env(ECO_FAR_SLEW)} {
       replace_cell $cell $::env(ECO_STRONG_BUFFER)
       incr upsized
     }
   }
-  puts "eco: $upsized buffers with loads over $::env(ECO_FAR_SLEW) ps replaced by $::env(ECO_STRONG_BUFFER)"
+  puts "eco: $upsized buffers with loads over $::env(ECO_FAR_SLEW) ps or nets over\
+    [expr {[info exists ::env(ECO_FAR_SPAN)] ? $::env(ECO_FAR_SPAN) : "no"}] um ($spanned) replaced by $::env(ECO_STRONG_BUFFER)"
 }
 eco_legalize $block $masters
 

@@ -221,12 +221,14 @@ $(TOP_RESULTS)/5_2_route.odb: $(TOP_STAMPS)/route.sha256
 # endpoints short, and with the slew repair's 125 buffers the stage ran out
 # of 2% of the cells (RSZ-0060), so it may add 5%. Buffers whose loads read
 # over 200 ps are replaced by BUFx12f before every net is routed again,
-# which stretched five channel nets to 326 to 372 ps, and nets over 120 um
-# are split. The tiles stand 86.4 um apart in y and 102 um in x, so only nets
-# that pass a channel without a repeater are split.
+# which stretched five channel nets to 326 to 372 ps, and so are weaker
+# buffers whose nets span over 80 um, since a net that repair has just made
+# carries no extracted wire. Nets over 120 um are split. The tiles stand
+# 86.4 um apart in y and 102 um in x, so only nets that pass a channel
+# without a repeater are split.
 TOP_ECO := ECO_SOURCE=5_2_route ECO_SDC=5_1_grt.sdc ECO_OUTPUT=5_3_fillcell \
 	ECO_SLEW_MARGIN=10 ECO_HOLD_MARGIN=10 ECO_BLOCK_HOLD=20 ECO_BUFFER_PERCENT=5 \
-	ECO_FAR_SLEW=200 ECO_STRONG_BUFFER=BUFx12f_ASAP7_75t_L ECO_MAX_WIRE=120
+	ECO_FAR_SLEW=200 ECO_FAR_SPAN=80 ECO_STRONG_BUFFER=BUFx12f_ASAP7_75t_L ECO_MAX_WIRE=120
 
 $(TOP_STAMPS)/eco.sha256: $(TOP_RESULTS)/5_2_route.odb FORCE
 	@$(call flow_stamp,$< $(TOP_SETTINGS) $(TOP_FINISH) flow/eco.tcl,$(TOP_ECO))
