@@ -269,3 +269,65 @@ write_sdc -no_timestamp $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).sdc
 
 eco_parasitics 5_4_eco_after
 eco_state "repaired"
+
+# second round
+# Routed again, a few long nets come out slower than repair left them (four
+# pins at 334 to 387 ps on the top of commit 1534a73), and one scan input
+# missed hold by 1.7 ps at SS. They are repaired once more on their
+# extracted wires, and only the nets whose pins changed are routed again.
+if {[info exists ::env(ECO_SECOND_ROUND)]} {
+  set worst_hold 1.0
+  foreach corner $::env(CORNERS) {
+    set worst_hold [expr {min($worst_hold, [sta::worst_slack_scene [sta::find_scene $corner] min])}]
+  }
+  set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  puts "eco: second round: worst hold [format %.1f [expr {1e12 * $worst_hold}]] ps, $electrical slew and capacitance violations"
+  if {$worst_hold < $::env(ECO_SECOND_ROUND) * 1e-12 || $electrical > 0} {
+    set before [eco_pins $block]
+    set masters [dict create]
+    foreach inst [$block getInsts] {
+      dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+    remove_fillers
+    global_route -start_incremental
+    repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
+    eco_legalize $block $masters
+    repair_timing -hold -hold_margin $::env(ECO_SECOND_ROUND) -max_buffer_percent $::env(ECO_BUFFER_PERCENT)
+    eco_legalize $block $masters
+    check_placement
+
+    set changed 0
+    dict for {name pins} [eco_pins $block] {
+      if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+        set wire [[$block findNet $name] getWire]
+        if {$wire != "NULL"} {
+          odb::dbWire_destroy $wire
+        }
+        incr changed
+      }
+    }
+    puts "eco: second round: $changed nets routed again"
+    global_route -end_incremental
+    lset route_args 1 $::env(REPORTS_DIR)/5_4_eco_second_drc.rpt
+    detailed_route {*}$route_args
+
+    set drc [open $::env(REPORTS_DIR)/5_4_eco_second_drc.rpt]
+    set violations [regexp -all {violation type} [read $drc]]
+    close $drc
+    if {$violations > 0} {
+      error "eco: $violations routing violations left after the second round (5_4_eco_second_drc.rpt)"
+    }
+    if {![design_is_routed]} {
+      error "eco: nets left open after the second round"
+    }
+
+    filler_placement $::env(FILL_CELLS)
+    check_placement
+    global_connect
+    orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).odb
+    write_sdc -no_timestamp $::env(RESULTS_DIR)/$::env(ECO_OUTPUT).sdc
+
+    eco_parasitics 5_4_eco_second
+    eco_state "second round"
+  }
+}

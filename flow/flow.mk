@@ -225,10 +225,13 @@ $(TOP_RESULTS)/5_2_route.odb: $(TOP_STAMPS)/route.sha256
 # buffers whose nets span over 80 um, since a net that repair has just made
 # carries no extracted wire. Nets over 120 um are split. The tiles stand
 # 86.4 um apart in y and 102 um in x, so only nets that pass a channel
-# without a repeater are split.
+# without a repeater are split. What is still over the limits, or under
+# 5 ps of hold, after routing again is repaired in a second round that
+# routes only the changed nets.
 TOP_ECO := ECO_SOURCE=5_2_route ECO_SDC=5_1_grt.sdc ECO_OUTPUT=5_3_fillcell \
 	ECO_SLEW_MARGIN=10 ECO_HOLD_MARGIN=10 ECO_BLOCK_HOLD=20 ECO_BUFFER_PERCENT=5 \
-	ECO_FAR_SLEW=200 ECO_FAR_SPAN=80 ECO_STRONG_BUFFER=BUFx12f_ASAP7_75t_L ECO_MAX_WIRE=120
+	ECO_FAR_SLEW=200 ECO_FAR_SPAN=80 ECO_STRONG_BUFFER=BUFx12f_ASAP7_75t_L ECO_MAX_WIRE=120 \
+	ECO_SECOND_ROUND=5
 
 $(TOP_STAMPS)/eco.sha256: $(TOP_RESULTS)/5_2_route.odb FORCE
 	@$(call flow_stamp,$< $(TOP_SETTINGS) $(TOP_FINISH) flow/eco.tcl,$(TOP_ECO))
