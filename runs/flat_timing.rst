@@ -354,3 +354,74 @@ again), the same check reads:
 
 The misses are again tile outputs into the merge rank at FF, where the
 sign-off with the tile's views reads +7.3 ps.
+
+Top on the tile's final views
+-----------------------------
+
+``make flat-timing FLAT_VIEW=build/signoff/snook_sod`` on the top of commit
+0838e6e (the tile's views with the 256 ps edge on the scan ports, and the
+routed-database stage with 20 ps of hold uncertainty behind the tiles) and
+the third routed tile, 4 threads, 25 minutes:
+
+.. code-block:: text
+
+   level      mode  corner  setup ps      TNS ps  count   hold ps      TNS ps  count  result
+   flat       func  slow        62.4         0.0      0      20.7         0.0      0  PASS
+   flat       func  fast       318.0         0.0      0       4.7         0.0      0  PASS
+   flat       shift slow       375.1         0.0      0      20.7         0.0      0  PASS
+   flat       shift fast       612.3         0.0      0       4.7         0.0      0  PASS
+   FLAT TIMING PASS
+
+Flat timing is met in both modes at both corners. The worst hold at FF is
+now inside a tile (+4.7 ps, the tile's own figure), and the paths from tile
+outputs into the merge rank, which read -3.3 ps on the 8b475af top, have
+cleared it. Flat slack less view slack, worst case per group, functional
+mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - SS, setup / hold (ps)
+     - FF, setup / hold (ps)
+     - allowance, SS / FF (ps)
+   * - top's own endpoints
+     - 0.0 / 0.0
+     - 0.0 / 0.0
+     - 1 / 1
+   * - out of a tile
+     - +7.2 / -21.8
+     - -0.4 / -11.1
+     - 35 / 25
+   * - into a tile
+     - -33.1 / -21.3
+     - -16.2 / -12.8
+     - 35 / 25
+
+Every group is within the plan's allowance. On ``scan_in`` of the tiles
+the worst difference fell from -77.2 ps to -24.6 ps at SS, since the views
+now take the 256 ps edge there. What remains on the tile inputs is the
+missing derate of the views' arcs: at SS the worst setup pin,
+``g_tile[5]`` ``win_data[10]``, reaches the tile with a 291.9 ps edge, more
+than the 256 ps of the characterization. The hold differences into the
+tiles come from edges sharper than the characterized clock edge (11.5 ps at
+``g_tile[5]`` ``win_data[109]``). The check fails on negative slack only,
+and the comparison is read against the allowance here.
+
+Tile row 3, flat at SS (worst pin of each bus, flat and view slack):
+
+.. list-table::
+   :header-rows: 1
+
+   * - input
+     - flat (ps)
+     - view (ps)
+   * - window data, ``g_tile[15]`` ``win_data[91]``
+     - +134.8
+     - +119.8
+   * - window beat, ``g_tile[3]`` ``win_beat[0]``
+     - +154.9
+     - +157.5
+   * - reset, ``g_tile[11]`` ``rst_n``
+     - +150.5
+     - +162.3

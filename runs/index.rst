@@ -203,6 +203,26 @@ did not keep.
      - 0
      - 1,905.0
      - signoff, flat_timing
+   * - top on the final views, flow of commit 1534a73 (one repair round)
+     - top
+     - GDS, sign-off (FAIL, electrical and hold; stopped)
+     - +50.8
+     - 0
+     - -1.7 ps at SS (1 endpoint)
+     - 0
+     - 0
+     - n/r
+     - signoff
+   * - final top, flow of commit 0838e6e (third routed tile's views, scan ports at 256 ps)
+     - top
+     - GDS, whole sign-off (PASS)
+     - +50.8
+     - 0
+     - +10.0 ps at FF
+     - 0
+     - 0
+     - 2,029.1
+     - signoff, flat_timing
 
 Other records: ``bench`` (bench and workload figures), ``mutants`` (mutant
 results and survivors), ``coverage`` (line and branch coverage),

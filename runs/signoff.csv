@@ -4,21 +4,21 @@ snook_sod,bench_measured_cycles,480
 snook_sod,bench_soft_symbols,6144
 snook_sod,bench_window_length,64
 snook_sod,bench_worst_latency_cycles,158
-snook_sod,cell_area_um2,1905.02
+snook_sod,cell_area_um2,2029.1
 snook_sod,core_area_um2,150561
 snook_sod,die_area_um2,152245
 snook_sod,excepted_endpoints,108
 snook_sod,exceptions,16
-snook_sod,hold_slack_ns,0.007272
+snook_sod,hold_slack_ns,0.009965
 snook_sod,latency_margin_cycles,12
 snook_sod,max_delays_ns,1.111
 snook_sod,period_ns,1.111
-snook_sod,power_mw,182.471
-snook_sod,setup_slack_ns,0.097857
+snook_sod,power_mw,182.73
+snook_sod,setup_slack_ns,0.050845
 snook_sod,synth_cells,4400
 snook_sod,throughput_shortfall,0
 snook_sod,timed_endpoints,12074
-snook_sod,wire_length_um,464438
+snook_sod,wire_length_um,469088
 snook_tile,bench_cycles,11288
 snook_tile,cell_area_um2,4026.11
 snook_tile,core_area_um2,6948.01

@@ -21,18 +21,25 @@ model is `model/snook_model.py`.
 
 ## Status
 
-Both levels are signed off. The tile `snook_tile` (flow of commit 6dc72e7)
-reads SIGNOFF PASS with 27 checks passed, and the top `snook_sod` (flow of
-commit 8b475af, on the signed-off tile's views) reads SIGNOFF PASS with 29
-checks passed, both whole runs with `--record` (`runs/signoff.rst`).
-Release 1.0 is not declared: flat timing across both final netlists misses
-hold by 3.3 ps at FF on 10 tile outputs into the merge rank, and the edge at
-10 tile inputs reaches 267.5 ps against the 256 ps with which the tile is
-characterized. Both runs come from the stage-stamped flow in a working
-checkout; one `make signoff` from a clean checkout, which rebuilds both
-levels and runs every check in about three and a half hours, has not been
-run. The RTL is frozen, with the tile and top outlines fixed as constants
-of the floorplan scripts (plan, RTL freeze).
+Both levels are signed off with the flow at the head of the repository.
+The tile `snook_tile` (flow of commit 6dc72e7, unchanged since) reads
+SIGNOFF PASS with 27 checks passed, and the top `snook_sod` (flow of commit
+0838e6e, on that tile's views) reads SIGNOFF PASS with 29 checks passed,
+both whole runs with `--record` (`runs/signoff.rst`). Scan shift,
+four-state simulation and flat timing pass on both, and flat timing agrees
+with the views within the plan's allowance (`runs/flat_timing.rst`). One
+target row of the top fails: the edge at 10 tile inputs reaches 291.6 ps at
+SS against the 256 ps with which the tile is characterized (the sign-off's
+320 ps is met), after three attempts (`signoff/pending`).
+
+Release 1.0 is not declared. Both sign-off runs come from the
+stage-stamped flow in a working checkout. One `make signoff` from a clean
+checkout, which rebuilds both levels and runs every check in about three
+and a half hours, has not been run to the end: three clean runs in this
+closure were stopped when the top's routed-database stage changed under
+them. A clean clone did rebuild the tile bit for bit (the same `5_route.odb`
+and `6_final.def`). The RTL is frozen, with the tile and top outlines fixed
+as constants of the floorplan scripts (plan, RTL freeze).
 
 Closure of the tile, all committed and described in `runs/` and
 `doc/plan.rst`:
@@ -54,20 +61,22 @@ Closure of the tile, all committed and described in `runs/` and
 The top: a placed clock trunk balanced against the tile registers,
 repeaters in the channel rows with a 256 ps edge limit on the tile pins,
 the grid with M8 over the tile array, and the same routed-database stage.
-On the top it takes hold at FF from -19.1 ps to +7.3 ps, and it replaces
-buffers whose loads read over 200 ps by BUFx12f before it routes again;
-without that step (flow of 6dc72e7) five channel nets were stretched to
-326 to 372 ps and electrical failed. Sign-off reads setup +97.9 ps at SS,
-hold +22.5 / +17.9 / +7.3 ps at SS / TT / FF, port skew 25.3 ps, drop
-1.31% and DRC clean. Scan shift, four-state simulation and the pin order
-pass on the final top, and 31 of its 32 target rows. Flat timing meets
-setup and misses hold by 3.3 ps at FF (`runs/flat_timing.rst`). The bench
-covers each reset alone in every cycle of a register-port transfer (review
-R26). CI passed on a clean clone of commit 3dde247 (4 lanes passed,
-0 failed); later commits change records and documents only.
+On the top that stage repairs the 448 registers behind the tiles with
+20 ps of hold uncertainty, since flat timing reads hold there about 11 ps
+worse at FF than the tile's views, repairs slew to 10% below 256 ps, splits
+nets over 120 um and gives weak buffers on long nets a BUFx12f, routes
+every net again, and repairs what is left in a second round that routes
+only the changed nets. The tile's views take the top's 256 ps edge on the
+scan ports, where they had an ideal edge. Sign-off reads setup +50.8 ps at
+SS, hold +20.7 / +15.9 / +10.0 ps at SS / TT / FF, port skew 41.3 ps, drop
+1.32% and DRC clean. Flat timing reads setup +62.4 ps at SS and hold
++4.7 ps at FF (inside a tile). The bench covers each reset alone in every
+cycle of a register-port transfer (review R26). CI passed on a clean clone
+of commit 3dde247 (4 lanes passed, 0 failed); it has not been run on the
+flow changes since.
 
 Figures in the table below name their run: "third routed tile" (flow of
-commit 6dc72e7) and "final top" (flow of commit 8b475af), both signed off
+commit 6dc72e7) and "final top" (flow of commit 0838e6e), both signed off
 with `--record`.
 
 ![final top, routed](runs/route/snook_sod_route.png)
@@ -76,34 +85,36 @@ with `--record`.
 
 | target | specification | measured | record |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV and 33 ps uncertainty | 1,111 ps | tile +134.9 ps (third routed tile); top +97.9 ps (final top) | `runs/signoff.rst`, `runs/clock_tree.rst` |
-| hold | met at SS, TT and FF | tile +25.6 / +12.5 / +4.7 ps (third routed tile); top +22.5 / +17.9 / +7.3 ps (final top) | `runs/signoff.rst`, `runs/clock_tree.rst` |
+| core clock, setup at SS with 5% OCV and 33 ps uncertainty | 1,111 ps | tile +134.9 ps (third routed tile); top +50.8 ps (final top) | `runs/signoff.rst`, `runs/clock_tree.rst` |
+| hold | met at SS, TT and FF | tile +25.6 / +12.5 / +4.7 ps (third routed tile); top +20.7 / +15.9 / +10.0 ps (final top) | `runs/signoff.rst`, `runs/clock_tree.rst` |
 | throughput | 16L/(L+16) = 12.8 symbols a cycle | 12.8 (6,144 symbols in 480 cycles) | `runs/bench.rst` |
 | latency, last sample in to last LLR out | at most 2L+42 = 170 cycles | 158 | `runs/bench.rst` |
 | window length | 48 or 64, nearest 26,000 cells a tile | 64 (25,006 cells at synthesis, 23,849 at 48) | `runs/sizing.rst` |
 | tile utilization | 56% | 56.0% at floorplan | `runs/place.rst` |
 | outlines | tile 96.768 x 75.600 um, top 416.448 x 365.580 um | as specified, constants of the floorplan scripts | `runs/place.rst` |
 | channels between tiles | at most 12 um | 5.18 um between columns, 10.80 um between rows | `runs/place.rst` |
-| SLVT share | at most 32% of cells | tile 25.2% (third routed tile), top's own cells 7.1% (final top) | `runs/place.rst`, `runs/targets.rst` |
+| SLVT share | at most 32% of cells | tile 25.2% (third routed tile), top's own cells 6.5% (final top) | `runs/place.rst`, `runs/targets.rst` |
 | hold buffers | under 8% of the tile's cell area | 1.0% (third routed tile) | `runs/targets.rst`, `runs/tile_route.rst` |
-| port skew | 55.6 ps | tile 8.1 ps (third routed tile); top 25.3 ps (final top) | `runs/signoff.rst`, `runs/clock_tree.rst` |
-| flat timing across both final netlists | met in every mode at SS and FF | open: setup +89.2 ps at SS, hold -3.3 ps at FF on 10 tile outputs into the merge rank (final top and third routed tile) | `runs/flat_timing.rst` |
+| port skew | 55.6 ps | tile 8.1 ps (third routed tile); top 41.3 ps at SS (final top) | `runs/signoff.rst`, `runs/clock_tree.rst` |
+| flat timing across both final netlists | met in every mode at SS and FF | met: setup +62.4 ps at SS, hold +4.7 ps at FF; flat less view at most 33.1 ps at SS and 16.2 ps at FF on tile-boundary paths, within the plan's 35 and 25 ps (final top and third routed tile) | `runs/flat_timing.rst` |
 | scan chains | about 1,500 flops, one clock each | tile 1,563, 1,563 and 1,562, shift passes (third routed tile); top 51 chains, shift passes (final top) | `runs/scan_shift.rst` |
 | no control output unknown after reset | four-state simulation | passes on the third routed tile and the final top | `runs/four_state.rst` |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | `runs/coverage.rst` |
-| mutants | 26/30 and 14/20 | tile 29/30 and 19/20, top 30/30 and 17/20; top survivors 91 and 102 proved equivalent | `runs/mutants.rst` |
-| static IR drop | tile 1%, top 2% | tile 0.28% (third routed tile); top 1.31% (final top) | `runs/signoff.rst`, `runs/power_grid.rst` |
+| mutants | 26/30 and 14/20 | tile 29/30 and 19/20, top 30/30 and 17/20; the five survivors (top 90, 91, 102, tile 2, 98) proved equivalent, tile 2 in part on the model | `runs/mutants.rst` |
+| static IR drop | tile 1%, top 2% | tile 0.28% (third routed tile); top 1.32% (final top) | `runs/signoff.rst`, `runs/power_grid.rst` |
 | DRC, LVS, antenna | clean | tile and top clean (third routed tile, final top); the kit has no antenna rules | `runs/signoff.rst` |
-| slew | 320 ps data, 60 ps clock | tile none over, clock 49.2 ps at TT (third routed tile); top none over, clock 42.5 ps at TT (final top); open: 10 tile inputs at up to 267.5 ps against the tiles' 256 ps characterization | `runs/signoff.rst`, `runs/clock_tree.rst` |
+| slew | 320 ps data, 60 ps clock | tile none over, clock 49.2 ps at TT (third routed tile); top none over, clock 45.4 ps at TT (final top); open: 10 tile inputs at up to 291.6 ps against the tiles' 256 ps characterization | `runs/signoff.rst`, `runs/clock_tree.rst` |
 | detailed routing time of the tile | about 90 minutes on 8 threads | 11 min 12 s (third routed tile; 4 h 16 min before) | `runs/tile_route.rst` |
 
-Open: flat hold at FF on tile outputs into the merge rank and the
-flat-against-view difference on tile inputs (R19, R20), the edge at 10 tile
-inputs, the window bus and reset to tile row 3 against the tile's 400 ps
-input budget (R16, R18), the register port's cfg_clk tolerance (R28), and
-mutant survivors top 90 and tile 98 (undecided proofs) and tile 2 (no
-test). The open items are listed in `signoff/pending`, and the review
-findings in `doc/design_review.rst`.
+Open: the edge at 10 tile inputs (`signoff/pending`); the register port's
+cfg_clk tolerance (R28, an integration limitation); one `make signoff` from
+a clean checkout; and CI on the current commit. Closed in this round: flat
+hold at FF behind the tiles (R19), the flat-against-view difference, which
+the plan now bounds at 35 ps at SS and 25 ps at FF (R20), and the window
+bus and reset to tile row 3, which reach it with flat setup slack of
++134.8 and +150.5 ps at SS (R16, R18). The five mutant survivors are proved
+equivalent, tile 2 in part on the model (`runs/mutants.rst`). The review
+findings are in `doc/design_review.rst`.
 
 ## Building and testing
 
@@ -140,7 +151,7 @@ Other targets:
 | `make pin-order-check`, `make pin-order-bad` | the south-edge pin order from the final DEF against the specification, and on faulty copies |
 | `make stage-times` | the flow's stage times for the implementation notes |
 | `make flat-timing`, `make targets`, `make targets-bad` | flat timing, the targets outside the sign-off command, and both on faulty inputs |
-| `make mutant-proofs` | equivalence proofs of the mutant survivors 91 and 102 |
+| `make mutant-proofs` | equivalence proofs of the five mutant survivors, each with a bad input that must fail |
 | `make floorplan-check` | floorplan and scan targets of both placed levels |
 | `make scan-shift`, `make four-state` | scan shift and reset simulations of the final netlists |
 | `make checks-bad` | both simulations on faulty netlists, which must fail |
