@@ -206,7 +206,7 @@ did not keep.
    * - top on the final views, flow of commit 1534a73 (one repair round)
      - top
      - GDS, sign-off (FAIL, electrical and hold; stopped)
-     - +50.8
+     - n/r
      - 0
      - -1.7 ps at SS (1 endpoint)
      - 0
