@@ -151,13 +151,19 @@ Clock nets route on M4 and above (``MIN_CLK_ROUTING_LAYER``). After
 detailed routing, a stage of its own (``flow/eco.tcl``) extracts the routed
 wires and repairs what they show: clock leaves over 60 ps at the slow
 corner (tile only) get a copy of their driver, slew and capacitance are
-repaired (tile with a 20% margin, top to the flow constraints' 256 ps), and
-hold with a 10 ps margin. At the top, buffers whose loads read over 200 ps
-are replaced by BUFx12f, since routing again moves long nets. Unchanged
-cells stay in place, and every signal
-net is then routed again from the updated guides, since routing the changed
-nets beside the old wires drew some 200,000 violations. A database with
-nothing to repair passes through with its fill. Each database is written
+repaired (tile with a 20% margin, top to 10% below the flow constraints'
+256 ps), and hold with a 10 ps margin. At the top the registers that tile
+outputs feed are repaired with 20 ps of hold uncertainty, because flat
+timing reads hold there about 11 ps worse at FF than the tile's views. The
+stage may add 5% of the top's cells. Routing again moves long nets, so at
+the top nets over 120 um are split, and buffers whose loads read over
+200 ps, or weaker than x12 on data nets that span over 80 um, are replaced
+by BUFx12f. Unchanged cells stay in place, and every signal net is then
+routed again from the updated guides, since routing the first repair's
+changed nets beside the old wires drew some 200,000 violations. At the top
+a second round then repairs what is still over the limits or under 5 ps of
+hold and routes only its changed nets (106 nets in 16 min 48 s on the final
+top). A database with nothing to repair passes through with its fill. Each database is written
 before its parasitics are extracted, because extraction rewrites the
 routed wires. The top's
 repair before global routing may add buffers up to 40% of the instances,
@@ -201,8 +207,9 @@ Closing figures
 The figures below are filled from the final run, at every corner where one
 applies. The tile's come from the third routed tile (flow of commit
 6dc72e7) and its whole sign-off run; the top's from the final top (flow of
-commit 8b475af) and its whole sign-off run, its view figures from ``make
-views`` on that top.
+commit 0838e6e) and its whole sign-off run. The view figures of both come
+from ``make views`` on those databases (flow of commit 0838e6e, whose tile
+views take the 256 ps edge on the scan ports).
 
 .. list-table::
    :header-rows: 1
@@ -214,20 +221,20 @@ views`` on that top.
      - source
    * - setup slack, func and shift, SS
      - +134.9 ps (func), +5,283.5 ps (shift)
-     - +97.9 ps (func), +379.3 ps (shift)
+     - +50.8 ps (func), +375.1 ps (shift)
      - ``signoff run``, report.json, ``setup_slack_MODE_CORNER_ns``
    * - hold slack, func and shift, SS, TT, FF
      - +25.6 / +12.5 / +4.7 ps in both modes
-     - +22.5 / +17.9 / +7.3 ps in both modes
+     - +20.7 / +15.9 / +10.0 ps in both modes
      - ``signoff run``, ``hold_slack_ns`` and the slack items
    * - clock latency, clock skew, clock slew at TT
      - 256.2 ps, 88.2 ps, 49.2 ps
-     - 528.8 ps, 43.4 ps, 42.5 ps
+     - 503.7 ps, 55.5 ps, 45.4 ps
      - ``signoff run``, ``clock_latency_ns``, ``clock_skew_ns``,
        ``clock_slew_ps``
    * - reference arrival and port skew, SS, TT, FF
-     - 234.7 / 173.8 / 139.0 ps; 8.6 / 7.0 / 6.0 ps
-     - core_clk 519.8 / 404.3 / 336.9 ps; 25.3 / 19.4 / 23.9 ps
+     - 247.9 / 182.7 / 145.3 ps; 8.2 / 6.4 / 5.3 ps
+     - core_clk 494.7 / 381.7 / 316.2 ps; 41.3 / 14.9 / 11.7 ps
      - the views' clock pins and the integration notes (``make views``)
    * - slew, capacitance and fanout
      - none over the limits
@@ -235,7 +242,7 @@ views`` on that top.
      - ``signoff run``, electrical
    * - static IR drop, VDD and VSS
      - 0.28% (1.95 mV)
-     - 1.31% (9.19 mV)
+     - 1.32% (9.21 mV)
      - ``signoff run``, ir
    * - DRC and LVS
      - clean
@@ -243,15 +250,15 @@ views`` on that top.
      - ``signoff run``, drc and lvs
    * - cell area, utilization, SLVT share, hold buffers
      - 4,026.1 um2, 58.3%, 25.2%, 1.0%
-     - 1,905.0 um2 of the top's own cells, 79.1% of the free core, 7.1%
+     - 2,029.1 um2 of the top's own cells, 6.5% SLVT; utilization and hold buffers not read on this run
      - ``make targets``
    * - power on the workload at TT
      - 10.95 mW
-     - 182.5 mW with the 16 tiles
+     - 182.7 mW with the 16 tiles
      - ``signoff run``, power
    * - flat timing across both netlists, SS and FF
      - n/a
-     - setup +89.2 / +270.7 ps; hold +22.5 / -3.3 ps (open)
+     - setup +62.4 / +318.0 ps; hold +20.7 / +4.7 ps
      - ``make flat-timing``
    * - scan shift and four-state simulation
      - pass
@@ -263,5 +270,5 @@ views`` on that top.
      - ``make pin-order-check``
    * - run time to GDS
      - 35 min 44 s on eight threads
-     - 70 min 56 s on eight threads (flow of 6dc72e7); the routed-database stage of 8b475af took about 22 minutes
+     - 70 min 56 s on eight threads (flow of 6dc72e7); the routed-database stage of 0838e6e took about 45 minutes in two rounds, and was not timed with the other stages
      - ``make stage-times``

@@ -319,9 +319,10 @@ zero noise, 200 windows of L = 64 per tap from random generator seed 7
      - 1.294%
 
 Both levels pass the sign-off with the tile's views (final top, flow of
-commit 8b475af), but the release is not declared. Timed flat across both
-netlists, 10 tile outputs into the merge rank miss hold by up to 3.3 ps at
-FF, and 10 tile inputs receive edges of up to 267.5 ps at SS against the
-256 ps with which the tile is characterized. Every open item, with its
-figure and cause, is listed in ``signoff/pending``. The timing tables above
+commit 0838e6e), and flat timing across both netlists is met, but the
+release is not declared. 10 tile inputs receive edges of up to 291.6 ps at
+SS against the 256 ps with which the tile is characterized (the slew limit
+of 320 ps is met), and one ``make signoff`` from a clean checkout has not
+been run to the end. The open item, with its figure and cause, is listed in
+``signoff/pending``. The timing tables above
 come from the views of the run that they name and change with every run.
