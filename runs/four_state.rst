@@ -196,3 +196,10 @@ Second routed tile
 ``make four-state-tile`` on the final netlist of the second routed tile
 (flow of commit fafcba2): FOUR STATE PASS, outputs checked at 297
 ``core_clk`` cycles. The top was not run again.
+
+Final top
+---------
+
+``make four-state`` on the third routed tile (flow of commit 6dc72e7) and
+the final top (flow of commit 0838e6e): FOUR STATE PASS at both levels, the
+top's outputs checked at 401 ``core_clk`` and 42 ``cfg_clk`` cycles.

@@ -280,3 +280,11 @@ Second routed tile
 together: SCAN SHIFT PASS, 3 chains, 3,190 shift cycles, longest 1,563
 flops. The top was not run again, since its stamped netlist still carries
 the naming defect of commit 55b9b2d.
+
+Final top
+---------
+
+``make scan-shift`` on the third routed tile (flow of commit 6dc72e7) and
+the final top (flow of commit 0838e6e): SCAN SHIFT PASS for the tile (3
+chains, 3,190 shift cycles) and for the top (51 chains, 3,190 shift cycles,
+longest 1,563 flops).

@@ -274,3 +274,17 @@ Second routed tile
 ``make targets-tile`` on the second routed tile (flow of commit fafcba2):
 TARGETS TILE PASS, 9 rows. The top's rows were not run on the stamped top,
 which was not rebuilt.
+
+Final top
+---------
+
+``make targets`` on the third routed tile (flow of commit 6dc72e7) and the
+final top (flow of commit 0838e6e): TARGETS TILE PASS (9 rows), and TARGETS
+TOP FAIL on 1 of 32 rows:
+
+.. code-block:: text
+
+   edge at tile inputs, slow    at most 256 ps    291.6 ps at g_tile[5].u_tile/win_data[10], 10 of 2224 pins over    FAIL
+   SLVT cells, top's own cells  at most 32.0%     6.5% (728 of 11158)                                               PASS
+
+The edge row stays open in ``signoff/pending`` with its three attempts.
