@@ -72,8 +72,8 @@ SS, hold +20.7 / +15.9 / +10.0 ps at SS / TT / FF, port skew 41.3 ps, drop
 1.32% and DRC clean. Flat timing reads setup +62.4 ps at SS and hold
 +4.7 ps at FF (inside a tile). The bench covers each reset alone in every
 cycle of a register-port transfer (review R26). CI passed on a clean clone
-of commit 3dde247 (4 lanes passed, 0 failed); it has not been run on the
-flow changes since.
+of commit e7399b7 with an empty HOME (4 lanes passed, 0 failed, 22 min);
+later commits change records and documents only.
 
 Figures in the table below name their run: "third routed tile" (flow of
 commit 6dc72e7) and "final top" (flow of commit 0838e6e), both signed off
@@ -108,7 +108,7 @@ with `--record`.
 
 Open: the edge at 10 tile inputs (`signoff/pending`); the register port's
 cfg_clk tolerance (R28, an integration limitation); one `make signoff` from
-a clean checkout; and CI on the current commit. Closed in this round: flat
+a clean checkout. Closed in this round: flat
 hold at FF behind the tiles (R19), the flat-against-view difference, which
 the plan now bounds at 35 ps at SS and 25 ps at FF (R20), and the window
 bus and reset to tile row 3, which reach it with flat setup slack of
@@ -132,8 +132,8 @@ It runs the model tests and the vector check, `signoff run --only
 lock,design,bench,mutants,coverage` on both levels, the tile flow through placement
 with its stage checks, the floorplan and scan check, and `signoff run --early`
 on both levels, in parallel lanes, and ends with a line `N passed, N failed`.
-A clean clone of commit 3dde247 passed it with an empty HOME (4 passed,
-0 failed), on a machine busy with flow runs.
+A clean clone of commit e7399b7 passed it with an empty HOME (4 passed,
+0 failed).
 
 Other targets:
 
