@@ -195,7 +195,10 @@ Stage times
 The tables are generated from the flow logs by ``make stage-times``
 (``scripts/stage_times.py``), which fails when a stage log is missing, has
 no time line or is older than the stage before it. CPU / wall is the mean
-number of busy threads.
+number of busy threads. The routed-database stage writes no time line, so
+its wall time is read from its log and its CPU time is not recorded. The
+tables come from the release run, in which the top's routed-database stage
+shared the machine with another run of eight threads for most of its time.
 
 .. include:: implementation_times_tile.generated.rst
 
@@ -209,7 +212,9 @@ applies. The tile's come from the third routed tile (flow of commit
 6dc72e7) and its whole sign-off run; the top's from the final top (flow of
 commit 0838e6e) and its whole sign-off run. The view figures of both come
 from ``make views`` on those databases (flow of commit 0838e6e, whose tile
-views take the 256 ps edge on the scan ports).
+views take the 256 ps edge on the scan ports). The clean ``make signoff``
+of commit d1c1557, release 1.0, rebuilt the same databases and gave the
+same figures (``runs/release.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -269,6 +274,6 @@ views take the 256 ps edge on the scan ports).
      - pass, 539 pins
      - ``make pin-order-check``
    * - run time to GDS
-     - 35 min 44 s on eight threads
-     - 70 min 56 s on eight threads (flow of 6dc72e7); the routed-database stage of 0838e6e took about 45 minutes in two rounds, and was not timed with the other stages
-     - ``make stage-times``
+     - 34 min 46 s on eight threads
+     - 88 min 51 s on eight threads, 45 min of it in the routed-database stage's two rounds
+     - ``make stage-times`` on the clean ``make signoff`` of commit d1c1557

@@ -318,11 +318,12 @@ zero noise, 200 windows of L = 64 per tap from random generator seed 7
      - 0.271%
      - 1.294%
 
-Both levels pass the sign-off with the tile's views (final top, flow of
-commit 0838e6e), and flat timing across both netlists is met, but the
-release is not declared. 10 tile inputs receive edges of up to 291.6 ps at
-SS against the 256 ps with which the tile is characterized (the slew limit
-of 320 ps is met), and one ``make signoff`` from a clean checkout has not
-been run to the end. The open item, with its figure and cause, is listed in
-``signoff/pending``. The timing tables above
+Release 1.0 (commit d1c1557) passes the sign-off at both levels with the
+tile's views, with the release bars, and flat timing across both netlists
+is met. One target of the block is missed: 10 tile inputs receive edges of
+up to 291.6 ps at SS against the 256 ps with which the tile is
+characterized (the slew limit of 320 ps is met). The tile's views therefore
+read the setup of those inputs somewhat too well. Flat timing, which uses
+the real edges, is met with +62.4 ps at SS. The open item, with its figure, cause and
+attempts, is listed in ``signoff/pending``. The timing tables above
 come from the views of the run that they name and change with every run.

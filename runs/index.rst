@@ -223,11 +223,41 @@ did not keep.
      - 0
      - 2,029.1
      - signoff, flat_timing
+   * - scratch top, second round sizes its new buffers (flow of commit 0838e6e and one change)
+     - top
+     - GDS, target rows only
+     - +61.7 (the stage's extraction)
+     - n/r
+     - +10.0 ps at FF (the stage's extraction)
+     - 0
+     - 0
+     - n/r
+     - targets
+   * - release 1.0, clean ``make signoff`` of commit d1c1557
+     - tile
+     - GDS, whole sign-off (PASS), views
+     - +134.9
+     - 0
+     - +4.7 ps at FF
+     - 0
+     - 0
+     - 4,026.1
+     - release
+   * - release 1.0, clean ``make signoff`` of commit d1c1557
+     - top
+     - GDS, whole sign-off (PASS), views
+     - +50.8
+     - 0
+     - +10.0 ps at FF
+     - 0
+     - 0
+     - 2,029.1
+     - release, flat_timing
 
 Other records: ``bench`` (bench and workload figures), ``mutants`` (mutant
 results and survivors), ``coverage`` (line and branch coverage),
 ``scan_shift`` (scan shift through every chain of the gate netlists) and
 ``four_state`` (both resets from an unknown state on the gate netlists),
 ``targets`` (targets outside the sign-off command), ``flat_timing``
-(both levels timed flat), ``tile_route`` (the tile's routing time) and
-``power_grid`` (the top's grid).
+(both levels timed flat), ``tile_route`` (the tile's routing time),
+``power_grid`` (the top's grid) and ``release`` (the release run).

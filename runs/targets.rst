@@ -287,4 +287,29 @@ TOP FAIL on 1 of 32 rows:
    edge at tile inputs, slow    at most 256 ps    291.6 ps at g_tile[5].u_tile/win_data[10], 10 of 2224 pins over    FAIL
    SLVT cells, top's own cells  at most 32.0%     6.5% (728 of 11158)                                               PASS
 
-The edge row stays open in ``signoff/pending`` with its three attempts.
+The edge row stays open in ``signoff/pending`` with its attempts.
+
+Fourth attempt at the tile input edge
+-------------------------------------
+
+The routed-database stage of commit 0838e6e left the worst pin,
+``g_tile[5]`` ``win_data[10]``, behind a BUFx2 (``wire12775``) that the
+second round's slew repair had placed in the south strip. It drove about
+90 um of wire to a channel repeater and to the pin, which read 276.0 ps
+before the second round and 291.6 ps after it. The first round replaces
+such buffers with a BUFx12f, and the second did not. On a scratch copy of
+the final top, the same stage with that replacement also in the second
+round (107 buffers replaced, 222 nets routed again) gave:
+
+.. code-block:: text
+
+   eco: second round, slow: setup 61.7 ps, hold 24.0 ps
+   eco: second round, fast: setup 317.0 ps, hold 10.0 ps
+   edge at tile inputs, slow    at most 256 ps    269.0 ps at g_tile[11].u_tile/win_data[98], 7 of 2224 pins over    FAIL
+   TARGETS TOP FAIL: 1 of 32 rows
+
+Every other row passed as before. The pins left over are driven by a
+BUFx12f in one channel across a tile row, about 90 um, to the pins of the
+row beyond. The strongest buffer does not bring that wire under 256 ps,
+and the 120 um wire limit does not split it. The change is not in the flow of release 1.0, since the
+scratch top was not signed off, and the row stays open.
