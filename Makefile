@@ -71,7 +71,9 @@ ci-flow:
 
 # sign-off of every level from the routed layouts
 # The tile's run must pass for the top's check of levels, so the top follows
-# it. 'make -k signoff' runs every part and lists the failures at the end.
+# it. The views come before the project's own checks, so that a target row
+# that is open still leaves every view built. 'make -k signoff' runs every
+# part and lists the failures at the end.
 SIGNOFF_OUT := build/signoff
 
 .PHONY: signoff signoff-tile signoff-top signoff-own
@@ -84,7 +86,7 @@ signoff-top: top-final
 signoff-own: tile-final top-final
 	$(MAKE) scan-shift four-state flat-timing targets FLAT_VIEW=$(SIGNOFF_OUT)/snook_sod
 
-signoff: signoff-tile signoff-top signoff-own views
+signoff: signoff-tile signoff-top views signoff-own
 
 ci:
 	bash scripts/ci_lanes.sh
