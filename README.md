@@ -21,7 +21,7 @@ model is `model/snook_model.py`.
 
 ## Status
 
-Release 1.0 is commit d1c1557. From a clean clone of that commit,
+Release 1.0 is commit d1c1557 (tag v1.0). From a clean clone of that commit,
 `make signoff` rebuilt both levels to GDS, the same databases as the
 working build bit for bit, and the sign-off command read SIGNOFF PASS on
 the tile `snook_tile` (27 checks) and on the top `snook_sod` (29 checks).
@@ -29,7 +29,9 @@ Scan shift, four-state simulation and flat timing passed, and the target
 rows passed on the tile and on 31 of 32 rows of the top. `make signoff`
 stopped at the one open target row, and `make views` then built every
 hand-off view in the same folder. `signoff run --release` passes on both
-levels (`runs/release.rst`).
+levels (`runs/release.rst`). Since the release, `make signoff` builds the
+views before the project's own checks, an order that no clean run has used
+yet.
 
 The design is not signed off against every target of the project. One
 target row of the top is missed: the edge at 10 tile inputs reaches
