@@ -242,10 +242,24 @@ Before and after, at SS unless named:
      - 26.6 / 13.6 ps
 
 Two figures moved the wrong way, by less than the 0.1 ps to which the goals
-round: hold at TT by 0.016 ps and port skew by 0.02 ps. Their paths were
-not traced. The changes that can move them are the SLVT twins, three of
-which are hold buffers, and the coupling of the rerouted nets. The worst data edge of the top moved from the tile pin's
-291.6 ps to a new repeater's input, below.
+round: hold at TT by 0.016 ps and port skew by 0.02 ps. Both were traced in
+the sign-off reports of the two databases. The worst hold path at TT is the
+same in both (``scan_in[49]`` to ``u_reset/u_core_sync/stage1``, with the
+input delay taken from a register of ``u_dealer`` column 1), and so is the
+worst port register at SS (``u_reset/u_core_sync/stage1``, 545.1 ps against
+a mean of 503.7 ps). Their cells and wires are not among what the ECO
+touched, and no clock net was routed again. What changed is the extracted
+ground capacitance of two clock wires on those paths: ``clock_root_out``
+rose from 6.7230 fF to 6.7253 fF and ``clock_north_delay4_out`` from
+0.1746 fF to 0.1769 fF (``start.spef`` against the ECO's
+``6_final.spef``), with the coupling capacitances named in their SPEF
+sections unchanged. That moves the capture clock of the register by 0.1 ps
+at most. Since neither wire changed, the cause is the extraction of the
+wires routed again around them; which of the 173 nets lies beside them was
+not looked up. The SLVT twins are not on either path.
+
+The worst data edge of the top moved from the tile pin's 291.6 ps to a new
+repeater's input, below.
 
 The new repeaters' inputs, where the wires across the rows now end, read
 up to 295.6 ps at SS (``tile_input_repeater_12``, in front of
@@ -266,7 +280,22 @@ a step that changes no signal net. The target rows and the pin order were
 run again on the final database. The views of the top were built from it,
 and the integration notes' generated tables come from them.
 
-Not run: a ``make eco`` of the final scripts from its start (the route ran
-as said above), the clean release run, ``signoff run --release`` on the
-ECO's configuration, and ``make mutant-proofs``, whose inputs the ECO does
-not change.
+A full ``make eco`` of commit 37e5508, the release commit of release 1.1,
+ran in the working checkout into a scratch folder (``ECO_DIR`` and
+``ECO_STAMPS`` given on make's command line) at the flow's eight threads.
+It took 22 min 42 s and wrote the same database, DEF, netlist,
+constraints, touched and routed net lists as the recorded ECO, bit for bit,
+and the same SPEF apart from its date line. Its detailed route took
+20 min 39 s at eight threads: the 0th iteration 8 min 54 s (5,469
+violations), the 1st 8 min 43 s (68 left), and iterations 2 to 22 about
+4 min for the last eight. Pin access took 34.7 s and global route 3.5 s.
+
+The merge-log check of the ECO's GDS rule was seen to fail on a bad input:
+the same ECO DEF streamed from a scratch folder with the flow's own layer
+map, whose LEF paths count from the flow's results folder, made KLayout
+exit 0 with 122,470 warnings (the first ``Macro not found in LEF file:
+snook_tile``, then ``Invalid via name: VIA34``), and the rule's
+``grep -E 'Invalid via name|Macro not found'`` on that log matched, which
+fails the rule. The case was run by hand and is not a make target.
+
+Not run: ``make mutant-proofs``, whose inputs the ECO does not change.
