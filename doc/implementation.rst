@@ -229,16 +229,40 @@ fill taken out, and with every other net FIXED, also with the access points
 found before the wires were read. Only with that net routed again as well
 did the route converge.
 
+Why the ECO's detailed route still passes over the whole die in its 0th
+and 1st iterations was read in the router's source (OpenROAD ``src/drt``:
+``strategy()`` and ``FlexDR::main`` in ``dr/FlexDR.cpp``, ``initMarkers``
+and ``route_queue_init_queue`` in ``dr/FlexDR_init.cpp``), of a version
+whose log messages and iteration order match the installed router's; it
+was not tied to the installed build's commit. The strategy rips up every
+net (mode ALL) in iterations 0 to 2 and 17. When a net is read with FIXED
+wiring, those iterations run in the incremental mode instead, which routes
+only the nets without wiring but still builds a worker for every clip of
+7 x 7 global-route cells over the whole die, loads the wiring in its box
+and checks the box. A worker without a violation is skipped only from
+iteration 2 on, since every worker starts iterations 0 and 1 with one
+marker. Each of those two iterations is therefore a full pass: 8 min 54 s
+and 8 min 43 s at eight threads (about one CPU-hour each) in the
+``make eco`` of commit 37e5508, against 15 s for iteration 2. No option of
+the installed ``detailed_route`` restricts the workers to a region or to
+the nets being routed, so the route becomes local only with a change of
+the router, for example one that skips an incremental worker with no net
+to route and no marker.
+
 The second round of the flow's routed-database stage (``flow/eco.tcl``)
 routes every net although it changes 106, for a related reason. It runs in
 the process of the first round, whose detailed route started from no
-wiring. Its log shows no reading of the design, and the router's source
-marks a net as routed only when it reads the net's wiring from the
-database, and without such marks its iterations 0 to 2 route every net
-again. Its 0th iteration ends with 5,045 violations and the round takes
-17 min. The flow stays as it is for release 1.0. A next full run should
-write the first round's database and run the second round in a process of
-its own with the untouched nets FIXED, as the ECO does.
+wiring. Its log shows no reading of the design, and the router marks a net
+as having wiring only when it reads the net's wiring from the database.
+Without such marks the same iterations 0 to 2 run in mode ALL and route
+every net again. Its 0th iteration ends with 5,045 violations and the
+round takes 17 min. The flow stays as it is for release 1.0. A second
+round in a process of its own, reading the first round's database with the
+untouched nets FIXED, as the ECO does, would keep every other net's wiring,
+but by the cause above it is not expected to be faster (not run): the
+ECO's route of 173 nets took 20 min 39 s at eight threads. A next full
+run gains time only with a router that skips the workers with nothing to
+route.
 
 Hand-off views
 --------------

@@ -167,9 +167,14 @@ run will be the first. The same route at eight threads took
    * - GDS merge
      - 9 s
 
-The detailed route's 0th iteration still covers the whole die (13 min 52 s
-at six threads, 5,469 violations), the 1st leaves 68, and eight violations
-then take iterations 3 to 22 to clear::
+The detailed route's 0th and 1st iterations still cover the whole die
+(13 min 52 s and 12 min 27 s at six threads; the 0th ends with 5,469
+violations), the 1st leaves 68, and eight violations then take iterations
+3 to 22 to clear. The implementation notes give the cause, read in the
+router's source: with FIXED wiring in the design those iterations run in
+the incremental mode, which routes only the nets without wiring but builds
+and checks a worker over every part of the die, and a worker without a
+violation is skipped only from iteration 2 on::
 
    [INFO DRT-0199]   Number of violations = 5469.
    [INFO DRT-0199]   Number of violations = 68.
@@ -297,5 +302,12 @@ exit 0 with 122,470 warnings (the first ``Macro not found in LEF file:
 snook_tile``, then ``Invalid via name: VIA34``), and the rule's
 ``grep -E 'Invalid via name|Macro not found'`` on that log matched, which
 fails the rule. The case was run by hand and is not a make target.
+
+The route's log line ``eco route: 178 nets without wiring, 0 with FIXED
+wiring`` is wrong in its second figure. ``eco/route_touched.tcl`` reads
+each net's wire type, which the DEF reader leaves unset, while the DEF that
+it reads holds 10,013 nets with FIXED wiring and 1,633 with ROUTED wiring
+(counted in ``eco_fixed.def``). Nothing depends on the line, and it stays
+as it is in the scripts of release 1.1.
 
 Not run: ``make mutant-proofs``, whose inputs the ECO does not change.
