@@ -343,7 +343,8 @@ requirements, added R18 to R27, and the ECO after release 1.0 added R29.
        gives each tile input over 230.4 ps at SS its own repeater in the
        channel at its row's pin edge.
      - ECO run of release 1.1 (target row of the edge at the tile inputs
-       on the ECO's database, sign-off of the ECO).
+       on the ECO's database, sign-off of the ECO), repeated by the clean
+       release run of commit 37e5508: 241.6 ps at most, none over 256 ps.
    * - R27
      - Inconsistent figures in the plan's Floorplan: the tile's width in
        sites, the utilization of 3,820 um2 in the stated core, a core height

@@ -288,8 +288,12 @@ The tables are generated from the flow logs by ``make stage-times``
 no time line or is older than the stage before it. CPU / wall is the mean
 number of busy threads. The routed-database stage writes no time line, so
 its wall time is read from its log and its CPU time is not recorded. The
-tables come from the release run, in which the top's routed-database stage
-shared the machine with another run of eight threads for most of its time.
+tables come from the clean release run of release 1.1 (commit 37e5508),
+which rebuilt the databases of release 1.0 before its ECO. The tile's
+sign-off and its ``--release`` run, four jobs each, ran beside the first
+18 minutes of the top's flow. In the release run of release 1.0 the top's
+flow took 88 min 51 s in its stages and the routed-database stage 45 min,
+beside another run of eight threads.
 
 .. include:: implementation_times_tile.generated.rst
 
@@ -308,7 +312,8 @@ of commit d1c1557, release 1.0, rebuilt the same databases and gave the
 same figures (``runs/release.rst``).
 
 The ECO of release 1.1 changes the top's figures (``runs/eco.rst``, its
-sign-off in the working checkout): setup +100.3 / +264.0 / +341.5 ps at SS / TT / FF, hold +24.2 / +15.8 / +10.0 ps, port skew 41.3 ps at SS, clock slew 45.4 ps at TT, drop 1.32%, 2,037.6 um2 of the top's own cells (83 BUFx4 more), 469,368 um of wire, 182.7 mW, and the run adds the ECO's 22 min to the flow time. The table keeps the figures of
+sign-off in the working checkout, equal in the clean release run of commit
+37e5508): setup +100.3 / +264.0 / +341.5 ps at SS / TT / FF, hold +24.2 / +15.8 / +10.0 ps, port skew 41.3 ps at SS, clock slew 45.4 ps at TT, drop 1.32%, 2,037.6 um2 of the top's own cells (83 BUFx4 more), 469,368 um of wire, 182.7 mW, and the run adds the ECO's 22 min to the flow time. The table keeps the figures of
 release 1.0.
 
 .. list-table::
@@ -369,6 +374,6 @@ release 1.0.
      - pass, 539 pins
      - ``make pin-order-check``
    * - run time to GDS
-     - 34 min 46 s on eight threads
-     - 88 min 51 s on eight threads, 45 min of it in the routed-database stage's two rounds
-     - ``make stage-times`` on the clean ``make signoff`` of commit d1c1557
+     - 31 min 59 s on eight threads
+     - 86 min 59 s on eight threads, 42 min of it in the routed-database stage's two rounds
+     - ``make stage-times`` on the clean ``make signoff`` of commit 37e5508

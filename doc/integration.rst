@@ -325,8 +325,9 @@ at their row's pin edge. The worst tile input now reads 241.6 ps at SS,
 so every tile input receives an edge within the 256 ps with which the tile
 is characterized. The wires across the tile rows now end at
 those repeaters' inputs, which read up to 295.6 ps at SS, under the kit's
-320 ps. The clean release run of 1.1 is still to be made
-(``runs/release.rst``). Until it passes, release 1.0 (commit d1c1557,
-tag v1.0) is the released block, with 10 tile inputs at up to 291.6 ps.
-The timing tables above
+320 ps. Release 1.1 is commit 37e5508 (tag v1.1); its clean release run
+signed off the tile and the ECO's top and built these views
+(``runs/release.rst``). Release 1.0 (commit d1c1557, tag v1.0), with 10
+tile inputs at up to 291.6 ps, is superseded by it and still builds at its
+tag. The timing tables above
 come from the views of the run that they name and change with every run.

@@ -263,6 +263,26 @@ did not keep.
      - 0
      - 2,037.6
      - eco, flat_timing, targets
+   * - release 1.1, clean ``make signoff`` of commit 37e5508
+     - tile
+     - GDS, whole sign-off (PASS), views
+     - +134.9
+     - 0
+     - +4.7 ps at FF
+     - 0
+     - 0
+     - 4,026.1
+     - release
+   * - release 1.1, clean ``make signoff`` of commit 37e5508 (rebuilt top, ECO)
+     - top
+     - GDS, whole sign-off of the ECO's top (PASS), views
+     - +100.3
+     - 0
+     - +10.0 ps at FF
+     - 0
+     - 0
+     - 2,037.6
+     - release, eco
 
 Other records: ``bench`` (bench and workload figures), ``mutants`` (mutant
 results and survivors), ``coverage`` (line and branch coverage),

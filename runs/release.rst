@@ -4,59 +4,168 @@ Releases
 Release 1.1
 -----------
 
-Release 1.1 is release 1.0 with the ECO at the tile inputs (``runs/eco.rst``)
-applied to its routed top. Its ``make signoff`` rebuilds both levels with the
-flow of release 1.0, checks that the rebuilt top equals the released one
-(``eco/released_top.sha256``), applies the ECO, signs off the tile and the
-ECO's top (``signoff/snook_sod_eco.toml``), builds the views and runs the
-project's own checks. The tile's sign-off runs beside the top's flow and the
-ECO, and the ECO's sign-off beside the views and the own checks, which run
-side by side (``SIGNOFF_PARALLEL``, 4).
+Release 1.1 is commit 37e5508 (tag ``v1.1``): release 1.0 with the ECO at
+the tile inputs (``runs/eco.rst``) applied to its routed top. Its
+``make signoff`` rebuilds both levels with the flow of release 1.0, checks
+that the rebuilt top equals the released one (``eco/released_top.sha256``),
+applies the ECO, signs off the tile and the ECO's top
+(``signoff/snook_sod_eco.toml``), builds the views and runs the project's
+own checks. The tile's sign-off runs beside the top's flow and the ECO, and
+the ECO's sign-off beside the views and the own checks, which run side by
+side (``SIGNOFF_PARALLEL``, 4).
 
-The clean release run of release 1.1 has not been made yet. The ECO and its
-sign-off were run in the working checkout (``runs/eco.rst``), and one
-``make signoff`` from a clean clone of the release commit, started early in
-a session, is the step that remains before the tag ``v1.1``.
+The release run cloned commit 37e5508 into an empty folder outside the
+working tree, with no ``build/`` link, and ran ``make signoff`` there from
+18:48:01 to 22:18:02 UTC on 26 December 2026, 3 h 30 min, at the flow's
+pinned eight threads. It ran through to the end without a failing part
+(exit 0), and the checkout was still clean after it (``git describe
+--dirty`` read ``37e5508``). The lock check reads N/A in that folder, since
+it has no locked copy beside it; the working checkout passes it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - phase
+     - wall time
+     - result
+   * - tile flow to GDS and the tile's abstract
+     - 34 min 38 s
+     - ``5_route.odb``, ``6_final.odb``, DEF, netlist, LEF and the three
+       Liberty views equal to the working build's, bit for bit
+   * - tile sign-off, beside the top's flow
+     - 8 min 6 s
+     - SIGNOFF PASS, 27 checks
+   * - top flow to GDS
+     - 89 min 20 s
+     - ``5_route.odb``, ``6_final.odb``, ``6_final.def``, ``6_final.v``
+       and ``6_final.sdc`` equal to release 1.0's (``sha256sum -c
+       eco/released_top.sha256`` passed)
+   * - ECO (``make eco``)
+     - 23 min 11 s (detailed route 20 min 55 s)
+     - database, DEF, netlist, constraints and routed nets equal to the
+       recorded ECO's, bit for bit, and the SPEF but for its date line
+   * - ECO's sign-off, with views, scan shift, four-state simulation,
+       target rows, pin order, generated tables and flat timing beside it
+     - 62 min 52 s (DRC 3,550 s)
+     - SIGNOFF PASS, 30 checks; every own check passes
+   * - in all
+     - 3 h 30 min
+     -
+
+The last phase shared the machine with the ``--release`` run of the ECO's
+configuration from its sixth minute on, which is why its DRC took 3,550 s
+against 3,039 s in the working checkout.
+
+.. code-block:: text
+
+   SIGNOFF PASS snook_tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+   TARGETS TILE PASS: 9 rows
+   TARGETS TOP PASS: 32 rows
+   SCAN SHIFT PASS: 3 chains, 3190 shift cycles, longest 1563 flops
+   SCAN SHIFT PASS: 51 chains, 3190 shift cycles, longest 1563 flops
+   FOUR STATE PASS: outputs checked at 297 core_clk cycles
+   FOUR STATE PASS: outputs checked at 401 core_clk and 42 cfg_clk cycles
+   PIN ORDER PASS: 539 south pins in the specified order, x from 11.916 to 380.940 um; 151 pins on the north edge
+   doc/integration_timing.generated.rst: as generated
+   doc/integration_pins.generated.rst: as generated
+   FLAT TIMING PASS
+   PASS  frozen       7 of 7 items passed, 39 s
+   PASS  drc          3 of 3 items passed, 3550 s
+   PASS  goals        23 of 23 items passed, 0 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS snook_sod_eco: 30 passed; not applicable: lock, antenna, rebuilt, faults
+
+The main figures of the ECO's top, equal to those of the ECO's sign-off in
+the working checkout (``runs/eco.rst``): setup +100.3 / +264.0 / +341.5 ps
+and hold +24.2 / +15.8 / +10.0 ps at SS / TT / FF, port skew 41.35 ps at
+SS, clock slew 45.4 ps at TT, static drop 1.32%, DRC and LVS clean,
+2,037.6 um2 of the top's own cells, 469,368 um of wire, 182.73 mW. The
+worst tile input reads 241.6 ps at SS (``g_tile[7]`` ``win_data[59]``),
+none over 256 ps, and flat timing reads the same bounds as in the working
+checkout (flat short of the views by at most 26.6 ps at SS and 13.6 ps at
+FF). ``[frozen]``: 83 cells added, 0 moved, 0 removed, 24 resized, 173
+nets rerouted. The tile's figures are those of release 1.0.
+
+The views carry the clean commit's label, "flow and ECO of commit
+37e5508", and the generated tables of the integration notes were taken
+from this run's views. The stage-time tables of the implementation notes
+come from its flow logs.
+
+Release bars
+~~~~~~~~~~~~
+
+``signoff run --release`` then ran in the same folder, each with its own
+``--out``: on the tile from 19:36:32 to 19:46:22, beside the top's flow,
+and on the ECO's configuration from 21:21:52 to 22:21:49, beside the last
+phase. Both passed, with nothing open:
+
+.. code-block:: text
+
+   SIGNOFF PASS snook_tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+   PASS  frozen       7 of 7 items passed, 47 s
+   PASS  drc          3 of 3 items passed, 3593 s
+   PASS  goals        23 of 23 items passed, 0 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS snook_sod_eco: 30 passed; not applicable: lock, antenna, rebuilt, faults
+
+In the working checkout, where the lock check has the locked copy to
+compare, the tile's configuration read 28 checks passed and the ECO's 30
+with ``--record`` (the lock among them, the record check not applicable
+while recording), on the same databases. The ``[frozen]``
+table names no fill under ``except``: the placement item does not compare
+fill, and the command, version 1.6d, fails an ``except`` list of the 97
+fill cells taken out (``frozen.except names that match no change``), as
+an earlier version did. The fill that the ECO took out is in its
+``removed_fill.txt``.
+
+What was not run
+~~~~~~~~~~~~~~~~
+
+The release run did not repeat ``make mutant-proofs`` (33 minutes), whose
+inputs the ECO does not change.
+
+Phase times
+~~~~~~~~~~~
 
 Expected phase times on this machine, at the flow's eight threads and
-``-j 4`` for the sign-off, from the runs of release 1.0 and of the ECO, and
-the worst case on a host 2.5 times slower, as a clean clone of commit
-f1663c1 was on another machine of the same kind (tile flow 97 min, tile
-sign-off 23 min, the top's flow still in its routed-database stage after
+``-j 4`` for the sign-off, as measured in the release run above, and the
+worst case on a host 2.5 times slower, as a clean clone of commit f1663c1
+was on another machine of the same kind (tile flow 97 min, tile sign-off
+23 min, the top's flow still in its routed-database stage after
 3 h 50 min):
 
 .. list-table::
    :header-rows: 1
 
    * - phase
-     - expected
+     - expected (release run of 1.1)
      - worst
    * - tile flow to GDS and abstract
-     - 36 min
+     - 35 min
      - 97 min
-   * - top flow to GDS, with the tile's sign-off beside it (10 min, 23 min)
-     - 91 min
+   * - top flow to GDS, with the tile's sign-off beside it (8 min, 23 min)
+     - 89 min
      - 230 min
    * - ECO (``make eco``)
      - 23 min
      - 58 min
    * - ECO's sign-off, with views, scan shift, four-state simulation,
        target rows, pin order and flat timing beside it
-     - 56 min
-     - 140 min
+     - 63 min
+     - 158 min
    * - in all
-     - 3 h 26 min
-     - 8 h 45 min
+     - 3 h 30 min
+     - 9 h 3 min
 
 On the slow host the run does not fit an eight-hour session. Every stage
 keeps its database and reruns only when the content of its inputs changes,
 so ``make signoff`` started again in the same folder goes on from the last
 stage that finished. The own checks that ran one after another in release
 1.0 (39 min) now run beside the sign-off, and the tile's sign-off beside the
-top's flow. About half of the top's flow time is the second round of its
-routed-database stage, which routes every net again. The implementation
-notes give the cause, and release 1.0's flow keeps it so that it rebuilds
-the released databases.
+top's flow. About half of the top's flow time is the routed-database stage,
+whose second round routes every net again; the implementation notes give
+the cause, and release 1.0's flow keeps it so that it rebuilds the released
+databases.
 
 Release 1.0
 -----------

@@ -21,24 +21,25 @@ model is `model/snook_model.py`.
 
 ## Status
 
-Release 1.1 is prepared and not yet released. It is release 1.0 with an
-ECO on the released top (`make eco`, `eco/`, `runs/eco.rst`) that closes
-the one target that 1.0 left open: every tile input whose edge read over
+Release 1.1 is commit 37e5508 (tag v1.1). It is release 1.0 with an ECO
+on the released top (`make eco`, `eco/`, `runs/eco.rst`) that closes the
+one target that 1.0 left open: every tile input whose edge read over
 230.4 ps at SS, 83 of the 2,224, now takes a repeater of its own in the
 channel at its row's pin edge, and the worst tile input reads 241.6 ps at
 SS against the 256 ps with which the tile is characterized (291.6 ps in
 1.0). The ECO moves no released cell: it adds 83 BUFx4, takes fill out only
 where they stand, gives the 24 buffers on the paths nearest the worst setup
-slack their SLVT twins, and routes 173 nets again. On the ECO's database,
-in the working checkout at commit b7f1aab, the sign-off command with
-`signoff/snook_sod_eco.toml` (the same limits, modes and tile views, a
-`[frozen]` table against the released top, and goals that no 1.0 figure
-may get worse) read SIGNOFF PASS (30 checks, the lock, `[frozen]` and the 23 goals among them). All 32 target rows, scan shift, four-state
-simulation, flat timing and the south-edge pin order pass on it. The clean
-`make signoff` of the release commit, which rebuilds both levels, applies
-the ECO and signs off the tile and the ECO's top, has not been run yet, so
-there is no tag `v1.1`, and the README's figures of the top below are those
-of the ECO in the working checkout.
+slack their SLVT twins, and routes 173 nets again. One `make signoff` from
+a clean clone of commit 37e5508 (`runs/release.rst`, 3 h 30 min) rebuilt
+both levels, found the rebuilt top equal to release 1.0's, applied the ECO
+(the same database as the working checkout's, bit for bit) and read
+SIGNOFF PASS on the tile `snook_tile` (27 checks) and on the ECO's top with
+`signoff/snook_sod_eco.toml` (30 checks: the same limits, modes and tile
+views, a `[frozen]` table against the released top, and goals that no 1.0
+figure may get worse). All 32 target rows of the top and 9 of the tile,
+scan shift, four-state simulation, flat timing and the south-edge pin order
+passed in the same run, and `signoff run --release` passes on both
+configurations. The top's figures below are those of the ECO's top.
 
 Release 1.0 is commit d1c1557 (tag v1.0), and `git checkout v1.0` followed
 by `make signoff` still builds it. From a clean clone of that commit,
@@ -50,7 +51,8 @@ rows passed on the tile and on 31 of 32 rows of the top. The edge at 10
 tile inputs reached 291.6 ps at SS against the 256 ps with which the tile
 is characterized, after four attempts in the flow (`runs/targets.rst`).
 `signoff run --release` passes on both levels (`runs/release.rst`). The
-flow of release 1.0 is unchanged: every tile figure below comes from the
+flow of release 1.0 is unchanged, and release 1.1's clean run rebuilt the
+same databases: every tile figure below comes from the
 flow of commit 6dc72e7 and the top's flow from that of commit 0838e6e. The
 RTL is frozen, with the tile and top outlines fixed as constants of the
 floorplan scripts (plan, RTL freeze).
@@ -85,14 +87,17 @@ scan ports, where they had an ideal edge. Sign-off of release 1.0 read
 setup +50.8 ps at SS, hold +20.7 / +15.9 / +10.0 ps at SS / TT / FF, port
 skew 41.3 ps, drop 1.32% and DRC clean, and flat timing setup +62.4 ps at
 SS and hold +4.7 ps at FF (inside a tile). After the ECO the sign-off reads
-setup +100.3 ps at SS, hold +24.2 / +15.8 / +10.0 ps at SS / TT / FF, port skew 41.3 ps, drop 1.32% and DRC clean, and flat timing setup +115.3 ps at SS and hold +4.7 ps at FF (inside a tile). The bench covers each reset alone in
-every cycle of a register-port transfer (review R26). CI passed on a clean clone of commit b7f1aab with an empty HOME (5 lanes
-passed, 0 failed).
+setup +100.3 ps at SS, hold +24.2 / +15.8 / +10.0 ps at SS / TT / FF, port
+skew 41.3 ps, drop 1.32% and DRC clean, and flat timing setup +115.3 ps at
+SS and hold +4.7 ps at FF (inside a tile). The bench covers each reset
+alone in every cycle of a register-port transfer (review R26).
 
 Figures in the table below name their run: "third routed tile" (flow of
-commit 6dc72e7), "final top" (flow of commit 0838e6e, release 1.0) and
-"ECO top" (the ECO of commit b7f1aab on the final top), all signed off
-with `--record`.
+commit 6dc72e7) and "final top" (flow of commit 0838e6e, release 1.0),
+both signed off with `--record`, and
+"ECO top" (the ECO on the final top: signed off with `--record` in the
+working checkout at commit b7f1aab, and rebuilt bit for bit by the release
+run of commit 37e5508, which read the same figures).
 
 ![routed tile](runs/route/snook_tile_route.png)
 
@@ -117,13 +122,13 @@ with `--record`.
 | static IR drop | tile 1%, top 2% | tile 0.28% (third routed tile); top 1.32% (ECO top) | `runs/signoff.rst`, `runs/power_grid.rst` |
 | DRC, LVS, antenna | clean | tile and top clean (third routed tile, ECO top); the kit has no antenna rules | `runs/signoff.rst` |
 | slew | 320 ps data, 60 ps clock; 256 ps at the tile inputs, with which the tile is characterized | tile none over, clock 49.2 ps at TT (third routed tile); top none over, clock 45.4 ps at TT, tile inputs at most 241.6 ps at SS, the new repeaters' inputs up to 295.6 ps (ECO top; 291.6 ps at 10 tile inputs on the final top) | `runs/signoff.rst`, `runs/clock_tree.rst` |
-| one clean rebuild signs off both levels | SIGNOFF PASS on the tile and the top | release 1.0: SIGNOFF PASS on both, and `--release` passes on both (release run of commit d1c1557); release 1.1: not run yet | `runs/release.rst` |
+| one clean rebuild signs off both levels | SIGNOFF PASS on the tile and the top | release 1.1: SIGNOFF PASS on the tile and the ECO's top, and `--release` passes on both (release run of commit 37e5508); release 1.0: the same on the tile and the top (release run of commit d1c1557) | `runs/release.rst` |
 | detailed routing time of the tile | about 90 minutes on 8 threads | 11 min 12 s (third routed tile; 4 h 16 min before) | `runs/tile_route.rst` |
 
-Open: the clean release run of release 1.1 (`runs/release.rst`) and the
-register port's cfg_clk tolerance (R28, an integration limitation).
-Closed: the edge at the tile inputs (R29, by the ECO), one `make signoff`
-from a clean checkout (release 1.0), flat hold at FF behind the tiles
+Open: the register port's cfg_clk tolerance (R28, an integration
+limitation). Closed: the edge at the tile inputs (R29, by the ECO of
+release 1.1), one `make signoff` from a clean checkout (releases 1.0 and
+1.1), flat hold at FF behind the tiles
 (R19), the flat-against-view difference, which the plan bounds at 35 ps at
 SS and 25 ps at FF and the flat timing check now enforces (R20), and the
 window bus and reset to tile row 3 (R16, R18). The five mutant survivors
