@@ -53,8 +53,8 @@ it has no locked copy beside it; the working checkout passes it.
      -
 
 The last phase shared the machine with the ``--release`` run of the ECO's
-configuration from its sixth minute on, which is why its DRC took 3,550 s
-against 3,039 s in the working checkout.
+configuration from its sixth minute on, and its DRC took 3,550 s against
+3,039 s in the working checkout.
 
 .. code-block:: text
 
@@ -118,8 +118,12 @@ fill cells taken out (``frozen.except names that match no change``), as
 an earlier version did. The fill that the ECO took out is in its
 ``removed_fill.txt``.
 
-What was not run
-~~~~~~~~~~~~~~~~
+CI and what was not run
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make ci`` through ``.ci/run`` passed on a clean clone of commit e0995bd,
+which adds the records of this run to the release commit, with an empty
+HOME (5 passed, 0 failed, 20 min 29 s).
 
 The release run did not repeat ``make mutant-proofs`` (33 minutes), whose
 inputs the ECO does not change.

@@ -152,8 +152,8 @@ lock,design,bench,mutants,coverage` on both levels and `--only lock,design`
 on the ECO's configuration, the tile flow through placement with its stage
 checks, the floorplan and scan check, and `signoff run --early` on both
 levels, in parallel lanes, and ends with a line `N passed, N failed`.
-A clean clone of commit b7f1aab passed it with an empty HOME (5 passed,
-0 failed, 24 min 9 s, with a sign-off run on the same machine).
+A clean clone of commit e0995bd, the records of release 1.1, passed it
+with an empty HOME (5 passed, 0 failed, 20 min 29 s).
 
 Other targets:
 
