@@ -2,7 +2,8 @@ SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF_JOBS ?= 4
 
-.PHONY: all model-test vectors vectors-check bench bench-tile bench-top \
+.PHONY: all model-test vectors vectors-check error-rates error-rates-check error-rates-bad \
+        bench bench-tile bench-top \
         mutants mutants-tile mutants-top coverage coverage-tile coverage-top \
         early early-tile early-top ci ci-flow clean
 
@@ -20,6 +21,26 @@ vectors-check:
 	$(PYTHON) tests/cases/gen_vectors.py build/vectors-check
 	diff -r tests/cases/l48 build/vectors-check/l48
 	diff -r tests/cases/l64 build/vectors-check/l64
+	diff -r tests/cases/v2/l48 build/vectors-check/v2/l48
+	diff -r tests/cases/v2/l64 build/vectors-check/v2/l64
+
+# bit errors of both backward survivor rules, and the targets of release 2.0
+error-rates:
+	$(PYTHON) model/error_rates.py --jobs $(SIGNOFF_JOBS)
+
+error-rates-check:
+	$(PYTHON) model/error_rates.py --check --jobs $(SIGNOFF_JOBS)
+
+# The targets judged on the 1.x rule must fail.
+ERROR_RATES_BAD ?= build/checks/error_rates_bad
+error-rates-bad:
+	@rm -rf $(ERROR_RATES_BAD) && mkdir -p $(ERROR_RATES_BAD)
+	@if $(PYTHON) model/error_rates.py --check --candidate 1.x --jobs $(SIGNOFF_JOBS) \
+	    > $(ERROR_RATES_BAD)/run.log 2>&1; then \
+	  cat $(ERROR_RATES_BAD)/run.log; echo "error-rates-bad: the 1.x rule passed the 2.0 targets"; exit 1; \
+	elif ! grep -q "^ERROR RATES FAIL" $(ERROR_RATES_BAD)/run.log; then \
+	  cat $(ERROR_RATES_BAD)/run.log; echo "error-rates-bad: failed without a verdict"; exit 1; \
+	else grep "^FAIL\|^ERROR RATES" $(ERROR_RATES_BAD)/run.log; echo "error-rates-bad: fails as it must"; fi
 
 # function checks of the sign-off command
 bench-tile:
@@ -48,6 +69,7 @@ coverage: coverage-tile coverage-top
 
 -include flow/flow.mk
 -include eco/eco.mk
+-include eco/tile/tile.mk
 -include scripts/targets.mk
 -include scripts/checks.mk
 -include scripts/views.mk

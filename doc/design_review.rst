@@ -10,6 +10,12 @@ the implementation, the status says so. A review of the closure plan, after
 the first routed pass, added R9 to R13, and the runs of the closure added
 R14 to R17. A reading of the changed plan sections alone, against the
 requirements, added R18 to R27, and the ECO after release 1.0 added R29.
+The amendment for release 2.0 (the backward survivor from the forward
+store, as a functional ECO in the tile) was reviewed against the
+requirements, the amended plan, the specification, the model and the tile
+RTL, and added D1 to D3. That review found the decision-bit change bit exact
+against the new rule and the tile's abstract unchanged; it left the new
+path's setup slack to be measured.
 
 .. list-table::
    :header-rows: 1
@@ -398,3 +404,42 @@ requirements, added R18 to R27, and the ECO after release 1.0 added R29.
      - Top bench run ``reg_protocol`` (request held after the acknowledge is
        performed once, STATUS clear with an event in between, back-to-back
        requests); assertion of one access per request.
+   * - D1
+     - The expected error rates of the amendment were counted another way
+       than the integration notes' table: symbols drawn otherwise, no noise
+       draw at zero noise, and a raw LLR of 0 read as an error for either
+       bit. That count gave 0.25% at h = +3 where the table gives 0.271%,
+       and 2.299% at h = 0 with 2 LSB of noise against 1.477%.
+     - minor
+     - The amendment quotes figures counted as the table counts: 0.219% to
+       0.000% at h = -3 and 0.271% to 0.000% at +3, at zero noise.
+     - The error-rate table of both releases in the integration notes,
+       written by ``model/error_rates.py`` with the notes' own procedure,
+       and its check of the release 2.0 targets.
+   * - D2
+     - The cause of the floor was misstated at large taps. With the channel's
+       clipping removed, 1.x has almost no floor at abs(h) = 4 to 6 (0.000%
+       at h = -6), so there the floor comes from the 6-bit samples clipping,
+       not from the survivor choice.
+     - minor
+     - The plan gives the survivor choice as the cause at abs(h) = 3 and
+       clipping at abs(h) of 4 and more, which 2.0 reduces but does not
+       remove.
+     - The same table, with the cause of each row and the rates with
+       clipping removed.
+   * - D3
+     - Wrong signal for the stored bits. ``store_read_data`` is the
+       registered read, and in the backward branch-metric unit's second
+       stage it still holds the entry for k+1 (at L = 64 and k = 79 the
+       previous window's last entry), so tapping it gives u at k instead of
+       u at k-1 over the whole stored span. ``store_next`` is local to the
+       register file.
+     - minor
+     - The plan names ``store_next[27:24]`` and ``store_read``, and the
+       register file and the backward branch-metric unit gain ports. The ECO
+       takes the bits from the D side of ``store_read_data[27:24]``.
+     - The 2.0 vectors, with rule differences at the first stored step and
+       at the last one that reaches an output, in both store orders; the
+       bench on the ECO's netlist; equivalence of the ECO's netlist with
+       the patched RTL synthesised again.
+

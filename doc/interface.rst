@@ -244,6 +244,12 @@ modulo 256. The LLR of a label bit is positive where the bit is more likely 0.
 The values are defined bit for bit by the algorithm of the design plan and by
 the reference model. There is no backpressure.
 
+Release 2.0 chooses the backward survivor symbol from the forward pass
+(design plan, Backward survivor in release 2.0), so its LLRs differ from
+those of releases 1.0 and 1.1 for the same input wherever that choice
+differs. At a tap of 0 they are equal. Every other field, the order, the
+timing and the latency are the same in all releases.
+
 The L symbols of a window leave on consecutive cycles in descending position
 order, L-1 first. If the last beat of window w is transferred at edge A,
 position p of window w appears at the output in the cycle that follows edge

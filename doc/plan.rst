@@ -73,6 +73,41 @@ shift, which rounds half up, and saturated to -15 to +15.
 The reference model (``model/snook_model.py``) implements exactly this and is
 the bit-exact reference for every test.
 
+Backward survivor in release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In releases 1.0 and 1.1 the backward step chooses the survivor u of each new
+state at k-1 on the tap term h*u of sample k alone, since the main term of
+sample k-1 is not in that branch metric. A wrong u then enters beta and the
+LLR sums even without noise. Release 2.0 takes u from the forward pass
+wherever the store holds it. In the stored span, the backward steps on
+samples k = L+15 down to 16, the survivor of new state s at k-1 is the
+forward survivor u_s at k-1, which store entry k-16 holds (the bits that the
+LLR unit reads for position k-16):
+
+.. code-block:: text
+
+   beta_{k-1}(s) = min over t in 0..3 of beta_k(t) + BM(y_k, v_t, u_s)
+
+and the survivor of s becomes u_s. Among equal candidates the lower t wins.
+The 16 warm-up steps, on samples L+31 down to L+16, keep the rule of 1.x,
+since the store holds nothing for them. The step on sample 16 gives beta_15,
+which no LLR uses, so the last step whose result reaches an output is the
+step on sample 17. The forward pass, the LLR unit, the formats, the ports,
+the schedule and the latency are those of 1.x. The reference model computes
+either rule, chosen by its ``rule`` argument.
+
+The stored bits are used in the cycle in which the store entry is read
+(Schedule). In that cycle the backward branch-metric unit's second stage
+forms the reduced metrics of sample k, and the register file's read mux
+(``store_next``) holds entry k-16, which the read register
+``store_read_data`` takes only at the end of the cycle. While ``store_read``
+is high, each decision bit dec(s, v) is the survivor bit s of that entry,
+``store_next[27:24]``, instead of the compare of the two previous-symbol
+metrics, and the reduced metric is BM(y_k, v, u_s). ``store_read`` is low in
+both warm-ups and after the last stored step. The add-compare-select loop is
+unchanged and its operands stay registered.
+
 Window and throughput
 ---------------------
 

@@ -1,3 +1,4 @@
+import functools
 import sys
 from pathlib import Path
 
@@ -5,7 +6,7 @@ import numpy as np
 
 # the script runs from outside the package, so the checkout goes on the path
 sys.path.insert(0, str(Path(__file__).resolve().parents[2]))
-from model.snook_model import channel, raw_llrs, scale_llr  # noqa: E402
+from model.snook_model import RULES, backward_steps, channel, raw_llrs, scale_llr  # noqa: E402
 
 TAPS = [0, 6, -9, 15]
 SCALES = [8, 12, 3, 15]
@@ -127,20 +128,114 @@ def sweep_cases(L):
     return cases
 
 
+# Release 2.0 windows on which the two backward survivor rules part at the first stored step (sample L+15) or
+# only at the step on sample 17, which gives beta_16, the last beta that an LLR reads. The step on sample 16
+# gives beta_15, which no LLR reads. The top bench deals pool window p to tile p mod 16 as an even window when
+# p div 16 is even, so slots 8 to 13 and 24 to 29 meet both store orders. The tile bench sends the sweep in
+# order after a reset, so the pairs below run in both orders, each right after a window of another tap.
+RULE_SCALE = 8
+POOL_RULE_TAPS = [6, -9, 15]
+POOL_RULE_SLOTS = [range(8, 14), range(24, 30)]
+SWEEP_RULE_PAIRS = {33: ("first", 6, "last", -9), 39: ("last", 6, "first", -9),
+                    45: ("first", 15, "last", 4), 51: ("last", 15, "first", 4)}
+
+# bits 13:12 of a 2.0 sweep setting
+CASE_EQUAL = 0
+CASE_DIFFERENT = 1
+CASE_FIRST = 2
+CASE_LAST = 3
+CASE_NAMES = ["equal", "different", "first", "last"]
+
+
+def first_difference(samples, h, L):
+    """Sample of the backward step from which the two rules part, or None."""
+    old = backward_steps(samples, h, L)
+    new = backward_steps(samples, h, L, "2.0")
+    for k in range(L + 31, 15, -1):
+        if not (np.array_equal(old[k][0], new[k][0]) and np.array_equal(old[k][1], new[k][1])):
+            return k
+    return None
+
+
+def rule_llrs(samples, h, L, scale):
+    return [scale_llr(raw_llrs(samples, h, L, rule), scale) for rule in RULES]
+
+
+def rule_case(samples, h, L, scale):
+    old, new = rule_llrs(samples, h, L, scale)
+    if np.array_equal(old, new):
+        return CASE_EQUAL
+    k = first_difference(samples, h, L)
+    if k == L + 15 and not np.array_equal(old[L - 2], new[L - 2]):
+        return CASE_FIRST
+    if k == 17:
+        return CASE_LAST
+    return CASE_DIFFERENT
+
+
+# noise-free lines until the rules part at the first stored step and position L-2 shows it
+def first_step_window(h, L, rng):
+    while True:
+        samples = channel(rng.choice(np.arange(-7, 8, 2), L + 33), h, np.zeros(L + 32))
+        if rule_case(samples, h, L, RULE_SCALE) == CASE_FIRST:
+            return samples
+
+
+@functools.cache
+def quiet_levels(h, L):
+    return [c for c in range(-32, 32) if first_difference(np.full(L + 32, c), h, L) is None]
+
+
+# A constant line on which the rules never part, with a short burst near sample 17, until they part only there.
+def last_step_window(h, L, rng):
+    levels = quiet_levels(h, L)
+    while True:
+        samples = np.full(L + 32, levels[int(rng.integers(0, len(levels)))])
+        start = int(rng.integers(15, 19))
+        length = int(rng.integers(1, 5))
+        samples[start:start + length] = rng.integers(-32, 32, length)
+        if first_difference(samples, h, L) == 17 and rule_case(samples, h, L, RULE_SCALE) == CASE_LAST:
+            return samples
+
+
+def rule_windows(L):
+    rng = np.random.default_rng([SEED, L, 2])
+    search = {"first": first_step_window, "last": last_step_window}
+    pool = {}
+    for slots in POOL_RULE_SLOTS:
+        order = [(kind, h) for h in POOL_RULE_TAPS for kind in ("first", "last")]
+        for slot, (kind, h) in zip(slots, order):
+            pool[slot] = search[kind](h, L, rng)
+    sweep = {}
+    for k, (kind, h, next_kind, next_h) in SWEEP_RULE_PAIRS.items():
+        sweep[k] = (search[kind](h, L, rng), h, RULE_SCALE)
+        sweep[k + 1] = (search[next_kind](next_h, L, rng), next_h, RULE_SCALE)
+    return pool, sweep
+
+
 def write_hex(path, lines):
     path.write_text(HEADER + "".join(line + "\n" for line in lines))
 
 
-def write_case(directory, L):
+def write_case(directory, L, rule="1.x"):
     directory.mkdir(parents=True, exist_ok=True)
     rng = np.random.default_rng([SEED, L])
     windows = directed_windows(L) + random_windows(L, WINDOWS - 8, rng)
+    sweep = sweep_cases(L)
+    cases = [CASE_EQUAL] * len(sweep)
+    if rule == "2.0":
+        pool_rule, sweep_rule = rule_windows(L)
+        for slot, samples in pool_rule.items():
+            windows[slot] = samples
+        for slot, entry in sweep_rule.items():
+            sweep[slot] = entry
+        cases = [rule_case(samples, h, L, scale) for samples, h, scale in sweep]
 
     llr_lines = []
     seen = []
     for samples in windows:
         for tap in TAPS:
-            raw = raw_llrs(samples, tap, L)
+            raw = raw_llrs(samples, tap, L, rule)
             for scale in SCALES:
                 llr = scale_llr(raw, scale)
                 llr_lines.append(hex_word(llr[:, ::-1].ravel(), 5))
@@ -152,17 +247,17 @@ def write_case(directory, L):
     write_hex(directory / "windows.hex", [hex_word(samples, 6) for samples in windows])
     write_hex(directory / "llr.hex", llr_lines)
 
-    sweep = sweep_cases(L)
-    sweep_seen = np.concatenate([scale_llr(raw_llrs(samples, h, L), scale) for samples, h, scale in sweep])
+    sweep_seen = np.concatenate([scale_llr(raw_llrs(samples, h, L, rule), scale) for samples, h, scale in sweep])
     write_hex(directory / "sweep_windows.hex", [hex_word(samples, 6) for samples, _, _ in sweep])
-    # tap in bits 4:0, scale in bits 11:8
-    write_hex(directory / "sweep_settings.hex", [hex_word([h & 0x1f, scale], 8) for _, h, scale in sweep])
+    # tap in bits 4:0, scale in bits 11:8, and for 2.0 how the rules compare in bits 13:12
+    write_hex(directory / "sweep_settings.hex",
+              [hex_word([h & 0x1f, scale | case << 4], 8) for (_, h, scale), case in zip(sweep, cases)])
     write_hex(directory / "sweep_llr.hex",
               [hex_word(llr[:, ::-1].ravel(), 5) for llr in np.split(sweep_seen, len(sweep))])
 
     values = np.unique(seen)
     sweep_values = np.unique(sweep_seen)
-    return [
+    summary = [
         f"taps.hex: {len(TAPS)} taps {TAPS}",
         f"scales.hex: {len(SCALES)} scales {SCALES}",
         f"windows.hex: {len(windows)} windows of {L + 32} samples, {(L + 32) * 6 // 4} digits",
@@ -172,10 +267,35 @@ def write_case(directory, L):
         f"sweep_*.hex: {len(sweep)} windows, taps {SWEEP_TAPS.start}..{SWEEP_TAPS.stop - 1},"
         f" LLR {sweep_values.min()}..{sweep_values.max()}, {np.mean(np.abs(sweep_seen) == 15):.1%} saturated",
     ]
+    if rule == "2.0":
+        summary += rule_summary(windows, sweep, cases, L)
+    return summary
+
+
+def rule_summary(windows, sweep, cases, L):
+    lines = []
+    for tap in TAPS:
+        differ = 0
+        for samples in windows:
+            old, new = (raw_llrs(samples, tap, L, rule) for rule in RULES)
+            differ += any(not np.array_equal(scale_llr(old, scale), scale_llr(new, scale)) for scale in SCALES)
+        lines.append(f"windows.hex: {differ} of {len(windows)} windows differ from 1.x at tap {tap}")
+    for slots in POOL_RULE_SLOTS:
+        kinds = [f"{w} {CASE_NAMES[rule_case(windows[w], h, L, RULE_SCALE)]} at {h}"
+                 for w, h in zip(slots, [h for h in POOL_RULE_TAPS for _ in range(2)])]
+        lines.append(f"windows.hex: rule windows {', '.join(kinds)}")
+    counts = [cases.count(case) for case in (CASE_DIFFERENT, CASE_FIRST, CASE_LAST)]
+    lines.append(f"sweep_*.hex: {sum(counts)} of {len(sweep)} windows differ from 1.x, {counts[1]} of them from the"
+                 f" first stored step (sample {L + 15}) and {counts[2]} only at the last observable step (sample 17)")
+    for k, (kind, h, next_kind, next_h) in SWEEP_RULE_PAIRS.items():
+        lines.append(f"sweep_*.hex: windows {k} and {k + 1}, {kind} step at tap {h}"
+                     f" and {next_kind} step at tap {next_h}")
+    return lines
 
 
 if __name__ == "__main__":
     root = Path(sys.argv[1]) if len(sys.argv) > 1 else Path(__file__).parent
-    for L in (48, 64):
-        for line in write_case(root / f"l{L}", L):
-            print(f"{root}/l{L}/{line}")
+    for rule, folder in (("1.x", root), ("2.0", root / "v2")):
+        for L in (48, 64):
+            for line in write_case(folder / f"l{L}", L, rule):
+                print(f"{folder}/l{L}/{line}")
