@@ -93,26 +93,40 @@ ci-flow:
 	$(MAKE) early-top TILE_VIEW_SOURCE=3_place
 
 # sign-off of every level from the routed layouts
-# Release 1.1 hands off the tile and the top after the ECO. The tile's
-# sign-off runs beside the top's flow and the ECO, and the ECO's sign-off
-# beside the views and the project's own checks, so that the idle cores
-# work while one run signs off. The tile's run must pass for the top's check
-# of levels. 'make -k signoff' runs every part and lists the failures.
+# Release 2.0 hands off the tile after its functional ECO and the top of
+# release 1.1 with that tile. The released tile, the top of release 1.0 and
+# the top's ECO of release 1.1 are rebuilt on the way and checked against
+# their recorded sums (eco/tile/released_tile.sha256, eco/released_top.sha256
+# and eco/released_eco.sha256); their own configurations are not run again.
+# The tile's ECO and its sign-off run beside the top's flow and ECO, and the
+# top's sign-off beside the views and the project's own checks, so that the
+# idle cores work while one run signs off. The tile's run must pass for the
+# top's check of levels. 'make -k signoff' runs every part and lists the
+# failures.
 SIGNOFF_OUT := build/signoff
 SIGNOFF_PARALLEL ?= 4
 
-.PHONY: signoff signoff-tile signoff-top signoff-eco signoff-eco-slack signoff-own signoff-last flat-timing-eco
+.PHONY: signoff signoff-tile signoff-top signoff-eco signoff-eco-slack flat-timing-eco \
+        signoff-tile-v2 signoff-top-v2 signoff-top-v2-slack flat-timing-v2 signoff-own signoff-last
 signoff_tile = signoff run signoff/snook_tile.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/snook_tile
+signoff_tile_v2 = signoff run signoff/snook_tile_v2.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/snook_tile_v2
 
+# releases 1.0 and 1.1
 signoff-tile: tile-final
 	$(signoff_tile)
 
-# release 1.0's top, before the ECO
 signoff-top: top-final
 	signoff run signoff/snook_sod.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/snook_sod
 
 signoff-eco: eco
 	signoff run signoff/snook_sod_eco.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/snook_sod_eco
+
+# release 2.0
+signoff-tile-v2: eco-tile eco-tile-synth
+	$(signoff_tile_v2)
+
+signoff-top-v2: eco-top-v2
+	signoff run signoff/snook_sod_v2.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/snook_sod_v2
 
 # Flat timing compares with the top timed with the tile's views, which the
 # sign-off's slack check alone writes in a minute, so it need not wait for
@@ -123,24 +137,33 @@ signoff-eco-slack: eco
 	signoff run signoff/snook_sod_eco.toml -j 2 --only slack --out $(SIGNOFF_SLACK_OUT)/snook_sod_eco
 
 flat-timing-eco: signoff-eco-slack
-	$(MAKE) flat-timing FLAT_VIEW=$(SIGNOFF_SLACK_OUT)/snook_sod_eco
+	$(MAKE) flat-timing FLAT_VIEW=$(SIGNOFF_SLACK_OUT)/snook_sod_eco TARGETS_TILE_RESULTS=$(TILE_RESULTS) \
+		TARGETS_TOP_RESULTS=$(ECO_DIR)
 
-SIGNOFF_OWN := scan-shift four-state targets pin-order-check generated-docs-check flat-timing-eco
+signoff-top-v2-slack: eco-top-v2
+	signoff run signoff/snook_sod_v2.toml -j 2 --only slack --out $(SIGNOFF_SLACK_OUT)/snook_sod_v2
 
-signoff-own: tile-final eco
+flat-timing-v2: signoff-top-v2-slack
+	$(MAKE) flat-timing FLAT_VIEW=$(SIGNOFF_SLACK_OUT)/snook_sod_v2
+
+SIGNOFF_OWN := scan-shift four-state targets pin-order-check generated-docs-check flat-timing-v2 \
+	eco-tile-bench-released error-rates-check
+
+signoff-own: eco-tile eco-top-v2
 	$(MAKE) -j $(SIGNOFF_PARALLEL) $(SIGNOFF_OWN)
 
-signoff-last: signoff-eco views $(SIGNOFF_OWN)
+signoff-last: signoff-top-v2 views $(SIGNOFF_OWN)
 
-# The tile's sign-off in the background reads only the tile's results,
-# which the first step has made, so that no two makes check one stage.
+# The tile's ECO and sign-off in the background read only the released
+# tile's results, which the first step has made, so that no two makes check
+# one stage.
 signoff:
 	$(MAKE) tile-final
 	@mkdir -p build/release
-	$(signoff_tile) > build/release/signoff_tile.log 2>&1 & tile=$$!; \
-	$(MAKE) eco; status=$$?; \
-	if ! wait $$tile; then tail -n 30 build/release/signoff_tile.log; echo "signoff: the tile's sign-off failed"; status=1; fi; \
-	grep -h '^SIGNOFF' build/release/signoff_tile.log; exit $$status
+	{ $(MAKE) eco-tile eco-tile-synth && $(signoff_tile_v2); } > build/release/signoff_tile_v2.log 2>&1 & tile=$$!; \
+	$(MAKE) eco-released-check; status=$$?; \
+	if ! wait $$tile; then tail -n 30 build/release/signoff_tile_v2.log; echo "signoff: the tile's ECO or sign-off failed"; status=1; fi; \
+	grep -h '^SIGNOFF' build/release/signoff_tile_v2.log; exit $$status
 	$(MAKE) -j $(SIGNOFF_PARALLEL) signoff-last
 
 ci:

@@ -293,30 +293,28 @@ they are not needed to place the block.
 Known limitations
 -----------------
 
-The detector has an error floor at zero noise for every nonzero tap. The
-backward recursion chooses each state's survivor symbol on the tap term
-alone, so at a nonzero tap a wrong survivor enters the LLR sums even
-without noise. The hardware matches the reference
-model bit for bit, so the floor belongs to the algorithm as specified. The
-model's tests note a floor near 0.3% at a tap of 3. The reference model at
-zero noise, 200 windows of L = 64 per tap from random generator seed 7
-(38,400 bits), gave:
+Releases 1.0 and 1.1 have an error floor at zero noise for every tap of
+magnitude 3 and more. At abs(h) = 3 the backward recursion chooses each
+state's survivor symbol on the tap term alone, so a wrong survivor enters
+the LLR sums even without noise. At abs(h) of 4 and more the floor comes
+mainly from the 6-bit samples clipping: with the channel's samples widened
+to 8 bits the 1.x floor there falls to 0.06% or less. Release 2.0 takes the
+backward survivor from the forward store (design plan, Backward survivor in
+release 2.0), which removes the floor at abs(h) = 3 and reduces it at larger
+taps, where clipping remains. Each release's hardware matches the reference
+model bit for bit with its own rule, so the floors belong to the algorithm.
 
-.. list-table:: Bit errors at zero noise
-   :header-rows: 1
+The reference model, 200 windows of L = 64 (38,400 bits) for each tap and
+noise level, random generator seed 7, scale 8, a bit counted in error when
+the sign of its LLR disagrees with the bit sent (a 0 read as bit 0), gave:
 
-   * - tap h (sixteenths)
-     - -6
-     - -3
-     - -1 to +1
-     - +3
-     - +6
-   * - bit errors
-     - 1.760%
-     - 0.219%
-     - 0
-     - 0.271%
-     - 1.294%
+.. include:: integration_error_rates.generated.rst
+
+The release 2.0 targets are at most 0.01% at h = -3 and +3 at zero noise,
+fewer errors than 1.x at h = -6 and +6, and no tap of the table worse than
+1.x at 0 and 1 LSB of noise. ``make error-rates-check`` judges them and
+passes; the same check judged on the 1.x rule fails, as it must
+(``make error-rates-bad``).
 
 The hand-off views of the top come from the ECO of release 1.1 on the
 routed top of release 1.0 (``runs/eco.rst``). It gives the 83 tile inputs

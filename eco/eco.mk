@@ -52,3 +52,10 @@ $(ECO_DIR)/6_final.gds: $(ECO_DIR)/6_final.odb $(TILE_RESULTS)/6_final.gds
 
 .PHONY: eco
 eco: $(ECO_DIR)/6_final.gds
+
+# Release 2.0 keeps this ECO's top: eco/released_eco.sha256 holds the sums
+# of its database, DEF, netlist and constraints from the release run of
+# release 1.1 (sha256sum of those files).
+.PHONY: eco-released-check
+eco-released-check: $(ECO_DIR)/6_final.gds eco/released_eco.sha256
+	sha256sum -c eco/released_eco.sha256

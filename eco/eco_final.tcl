@@ -115,8 +115,16 @@ proc encode_net {net tokens} {
 }
 
 set wiring [wiring_tokens $::env(RESULTS_DIR)/eco_routed.def $touched]
+# the DEF's names without the escapes that the database keeps
+set unescaped {}
+foreach net [$block getNets] {
+  dict set unescaped [string map {\\ {}} [$net getName]] $net
+}
 foreach name $touched {
-  set net [$block findNet $name]
+  set net NULL
+  if {[dict exists $unescaped $name]} {
+    set net [dict get $unescaped $name]
+  }
   if {$net eq "NULL" || ![dict exists $wiring $name]} {
     error "eco final: no routed wiring of $name"
   }
@@ -182,7 +190,9 @@ foreach inst [$block getInsts] {
     }
   }
 }
-puts [format "eco final: worst edge at %d tile inputs %.1f ps at %s, %d over 256 ps" $count $worst $worst_pin $over]
+if {$count > 0} {
+  puts [format "eco final: worst edge at %d tile inputs %.1f ps at %s, %d over 256 ps" $count $worst $worst_pin $over]
+}
 foreach inst [$block getInsts] {
   if {[string match tile_input_repeater_* [$inst getName]]} {
     puts [format "eco final: %s input edge %.1f ps" [$inst getName] [get_property [get_pins [$inst getName]/A] slew_max]]

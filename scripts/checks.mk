@@ -1,5 +1,5 @@
 CHECKS_DIR ?= build/checks
-CHECKS_TILE_NETLIST ?= build/flow/results/asap7/snook_tile/base/6_final.v
+CHECKS_TILE_NETLIST ?= $(ECO_TILE_DIR)/6_final.v
 CHECKS_TOP_NETLIST ?= $(ECO_DIR)/6_final.v
 CHECKS_TIMEOUT ?= 3600
 CHECKS_JOBS ?= 4

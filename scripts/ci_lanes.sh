@@ -30,6 +30,16 @@ lane top-function signoff run signoff/snook_sod.toml -j 3 --only $FUNCTION_CHECK
 # locked copy beside the checkout the lock alone judges nothing and fails
 lane eco-config signoff run signoff/snook_sod_eco.toml --only lock,design --out build/signoff-function/snook_sod_eco &
 
+# release 2.0: the patched copies of the RTL and benches, then the same
+# function checks on both 2.0 configurations. The top's mutants run only in
+# the release run, since its RTL outside the tile is that of release 1.x
+# and its mutant check alone takes about 16 minutes.
+# The copies are made once, before the lanes that read them; without them
+# both lanes fail.
+make eco-tile-src > "$LOGS/eco-tile-src.log" 2>&1
+lane tile-v2-function signoff run signoff/snook_tile_v2.toml -j 2 --only $FUNCTION_CHECKS --out build/signoff-function/snook_tile_v2 &
+lane top-v2-function signoff run signoff/snook_sod_v2.toml -j 2 --only lock,design,bench,coverage --out build/signoff-function/snook_sod_v2 &
+
 # tile flow through placement, its checks and the early sign-off of both levels
 lane flow make ci-flow &
 
@@ -48,7 +58,7 @@ for status in "$LOGS"/*.status; do
     tail -n 30 "$LOGS/$name.log"
   fi
 done
-for name in model tile-function top-function eco-config flow; do
+for name in model tile-function top-function eco-config tile-v2-function top-v2-function flow; do
   if [ ! -f "$LOGS/$name.status" ]; then
     failed=$((failed + 1))
     echo "FAIL $name (no result)"

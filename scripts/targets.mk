@@ -1,11 +1,11 @@
 TARGETS_DIR ?= build/checks
 TARGETS_THREADS ?= 4
-TARGETS_TILE_RESULTS ?= build/flow/results/asap7/snook_tile/base
-TARGETS_TOP_RESULTS ?= $(ECO_DIR)
+TARGETS_TILE_RESULTS ?= $(ECO_TILE_DIR)
+TARGETS_TOP_RESULTS ?= $(ECO_TOP_V2_DIR)
 TARGETS_TILE_LOGS_DIR ?= build/flow/logs/asap7/snook_tile/base
 
 TARGETS_TILE_ODB ?= $(TARGETS_TILE_RESULTS)/6_final.odb
-TARGETS_TILE_FLOORPLAN ?= $(TARGETS_TILE_RESULTS)/2_floorplan.odb
+TARGETS_TILE_FLOORPLAN ?= $(TILE_RESULTS)/2_floorplan.odb
 # every stage log from the clock tree on, for the hold buffers that repair reports
 TARGETS_TILE_LOGS ?= $(wildcard $(TARGETS_TILE_LOGS_DIR)/[456]_*.log)
 TARGETS_TOP_ODB ?= $(TARGETS_TOP_RESULTS)/6_final.odb

@@ -1,6 +1,6 @@
 VIEWS_DIR ?= build/views
-VIEWS_TILE_RESULTS ?= $(TILE_RESULTS)
-VIEWS_TOP_RESULTS ?= $(ECO_DIR)
+VIEWS_TILE_RESULTS ?= $(ECO_TILE_DIR)
+VIEWS_TOP_RESULTS ?= $(ECO_TOP_V2_DIR)
 VIEWS_THREADS ?= 1
 VIEWS_PYTHON ?= $(or $(PYTHON_EXE),python3)
 VIEWS_RUN ?= flow and ECO of commit $(shell git describe --always --dirty --abbrev=7)
