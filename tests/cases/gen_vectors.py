@@ -32,6 +32,18 @@ TIE_BURSTS = {
     -16: [[19, -31, -32, -13], [20, -31, -32, -14], [23, -32, -32, -19]],
 }
 
+# Release 2.0 takes the previous symbol of a stored step from the store, so the bursts above no longer reach the
+# compare. In the 2.0 set their windows give way to quiet lines with one burst at samples L+18 to L+21, where the
+# warm-up steps still compare. In a warm-up step of each, previous symbol +1 has d = 4y - 16x - hu = -64 exactly,
+# so its branch metric saturates to 63 and ties with that of -7, and the LLRs depend on its reading 63 and not 62.
+# The bursts were found by searching random bursts, two for each tap.
+WARM_UP_TIE_BURSTS = {
+    -4: [[11, -17, -32, -1], [-13, -23, -1, -8]],
+    -8: [[-17, -27, -14, -31], [-28, -2, -30, -23]],
+    -12: [[-14, -21, -15, -31], [-13, -5, -15, -31]],
+    -16: [[19, -32, -32, -17], [31, -31, -24, -28]],
+}
+
 
 def hex_word(values, width):
     word = 0
@@ -108,7 +120,7 @@ def sweep_window(kind, h, L, rng):
     return samples
 
 
-def sweep_cases(L):
+def sweep_cases(L, rule="1.x"):
     rng = np.random.default_rng([SEED, L, 1])
     cases = []
     for kind in range(SWEEP_KINDS):
@@ -118,13 +130,20 @@ def sweep_cases(L):
     for h in SMALL_TAPS:
         for _ in range(SMALL_TAP_WINDOWS):
             cases.append((rng.integers(-32, 32, L + 32), h, 8))
-    for sign in (1, -1):
-        for h, bursts in TIE_BURSTS.items():
-            samples = np.zeros(L + 32, dtype=np.int64)
-            for b, burst in enumerate(bursts):
-                start = 18 + 12 * b
-                samples[start:start + 4] = np.clip(sign * np.array(burst), -32, 31)
-            cases.append((samples, h, 8))
+    if rule == "2.0":
+        for b in range(2):
+            for h, bursts in WARM_UP_TIE_BURSTS.items():
+                samples = np.zeros(L + 32, dtype=np.int64)
+                samples[L + 18:L + 22] = bursts[b]
+                cases.append((samples, h, 8))
+    else:
+        for sign in (1, -1):
+            for h, bursts in TIE_BURSTS.items():
+                samples = np.zeros(L + 32, dtype=np.int64)
+                for b, burst in enumerate(bursts):
+                    start = 18 + 12 * b
+                    samples[start:start + 4] = np.clip(sign * np.array(burst), -32, 31)
+                cases.append((samples, h, 8))
     return cases
 
 
@@ -221,7 +240,7 @@ def write_case(directory, L, rule="1.x"):
     directory.mkdir(parents=True, exist_ok=True)
     rng = np.random.default_rng([SEED, L])
     windows = directed_windows(L) + random_windows(L, WINDOWS - 8, rng)
-    sweep = sweep_cases(L)
+    sweep = sweep_cases(L, rule)
     cases = [CASE_EQUAL] * len(sweep)
     if rule == "2.0":
         pool_rule, sweep_rule = rule_windows(L)
