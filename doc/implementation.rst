@@ -264,6 +264,37 @@ ECO's route of 173 nets took 20 min 39 s at eight threads. A next full
 run gains time only with a router that skips the workers with nothing to
 route.
 
+Functional ECO in the tile
+--------------------------
+
+Release 2.0 changes the backward survivor rule by a functional ECO on the
+released routed tile (``make eco-tile``, scripts in ``eco/tile/``,
+record in ``runs/eco_tile.rst``). The released RTL and bench stay as they
+are. ``eco/tile/rtl.patch`` and ``eco/tile/tb.patch`` are applied to copies
+under ``build/eco/snook_tile/src``, from which the flow's own synthesis
+writes the reference netlist of the equivalence check and the benches run
+the 2.0 vectors. The released tile's database, DEF, netlist and constraints
+are checked against the sums of the 1.1 release run before the ECO copies
+them.
+
+The change sits in the backward branch-metric unit's second stage, as the
+plan puts it, but at the registers' D inputs rather than at the compare:
+synthesis formed the upper bits of each reduced metric from partial
+compares, so no single net carries the decision that the reduced metric
+follows. Each of the 192 ``rbm`` bits takes an AO222 that chooses between
+the two metrics of its subset, from the D side of the ``bm`` registers, and
+the released select, and each of the 32 ``dec`` bits an AO21. Decoders of
+the read enable and the four survivor bits (the D side of
+``store_read_data[27:24]``) drive them through repair's buffers. All 268
+new cells are SLVT and stand in fill within 2.82 um of their first places;
+no released cell moves or changes. Every signal net with a pin within 3 um
+of a new cell is routed again with the touched nets, 5,296 in all, since
+the touched nets alone did not converge.
+
+The tile's abstract equals the released one, so the top of release 1.1
+serves unchanged: ``make eco-top-v2`` copies its database, netlist,
+constraints and parasitics and merges its GDS again with the new tile's.
+
 Hand-off views
 --------------
 

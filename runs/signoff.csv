@@ -52,3 +52,16 @@ snook_tile,setup_slack_ns,0.134864
 snook_tile,synth_cells,25006
 snook_tile,timed_endpoints,18978
 snook_tile,wire_length_um,185368
+snook_tile_v2,bench_cycles,11288
+snook_tile_v2,cell_area_um2,4069.16
+snook_tile_v2,core_area_um2,6948.01
+snook_tile_v2,die_area_um2,7315.66
+snook_tile_v2,excepted_endpoints,0
+snook_tile_v2,exceptions,4
+snook_tile_v2,hold_slack_ns,0.004046
+snook_tile_v2,period_ns,1.111
+snook_tile_v2,power_mw,10.4071
+snook_tile_v2,setup_slack_ns,0.04787
+snook_tile_v2,synth_cells,25336
+snook_tile_v2,timed_endpoints,18978
+snook_tile_v2,wire_length_um,189830

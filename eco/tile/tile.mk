@@ -122,7 +122,7 @@ ECO_TOP_V2_WORK := $(CURDIR)/$(ECO_TOP_V2_DIR)
 $(ECO_TOP_V2_DIR)/6_final.odb: $(ECO_DIR)/6_final.gds eco/released_eco.sha256 $(ECO_TILE_DIR)/lef_check.txt
 	sha256sum -c eco/released_eco.sha256
 	rm -rf $(ECO_TOP_V2_DIR)
-	mkdir -p $(ECO_TOP_V2_DIR)
+	mkdir -p $(ECO_TOP_V2_DIR)/logs
 	cp $(addprefix $(ECO_DIR)/6_final.,def v sdc spef) $(ECO_TOP_V2_DIR)/
 	cp $(ECO_DIR)/6_final.odb $@
 
@@ -141,3 +141,11 @@ ECO_TILE_BENCH_RELEASED ?= $(ECO_TILE_DIR)/bench_released
 .PHONY: eco-tile-bench-released
 eco-tile-bench-released: $(ECO_TILE_SRC)/rtl/snook_tile.sv
 	bash eco/tile/bench_released.sh --out $(ECO_TILE_BENCH_RELEASED)
+
+# The 2.0 bench must also reject each mutation of the lines that the 2.0
+# rule adds, or those lines go untested.
+ECO_TILE_BENCH_MUTANTS ?= $(ECO_TILE_DIR)/bench_mutants
+
+.PHONY: eco-tile-bench-mutants
+eco-tile-bench-mutants: $(ECO_TILE_SRC)/rtl/snook_tile.sv
+	bash eco/tile/bench_mutants.sh --out $(ECO_TILE_BENCH_MUTANTS)

@@ -1,0 +1,131 @@
+Functional ECO in the tile for release 2.0
+==========================================
+
+Release 2.0 changes the backward survivor rule (plan, Backward survivor in
+release 2.0) as a functional ECO on a copy of the released routed tile
+(``make eco-tile``, ``eco/tile/``). The RTL change is ``eco/tile/rtl.patch``,
+which make applies to a copy of ``rtl/`` together with the bench patch; the
+patched RTL is synthesised again by the flow's own synthesis as the
+reference of the equivalence check. The ECO first checks the released
+tile's database, DEF, netlist and constraints against the release run's
+sums (``eco/tile/released_tile.sha256``). This record is of the ECO scripts
+of the commit that adds it, on the released tile of commit 37e5508.
+
+Design from the schedule and the netlist
+----------------------------------------
+
+The plan puts the change in the backward branch-metric unit's second stage:
+while ``store_read`` is high, each decision bit dec(s, v) is the stored
+survivor bit of s from the read mux, and the existing select then picks
+BM(y_k, v, u_s), about 32 select cells on the compare outputs. The netlist
+does not allow that. For each of the 32 pairs (s, v) the compare's root net
+was found by walking back from the ``dec`` register's D pin through
+inverters and buffers, and the reduced-metric logic was simulated with that
+net forced to random values (64 random register states, the kit's Liberty
+functions). In none of the 32 pairs did the six ``rbm`` bits then follow the
+forced decision: synthesis built the upper bits of the minimum from partial
+compares, and in 16 pairs the ``rbm`` cone reaches the stage's registers
+around the root net. A select on the compare alone would leave the reduced
+metrics of 1.x.
+
+The ECO therefore overrides each register's D input in the same stage:
+
+.. code-block:: text
+
+   rbm(s, v, b) = upper_s & bm(v, s+4, b) | lower_s & bm(v, s, b) | keep & rbm_released
+   dec(s, v)    = upper_s | keep & dec_released
+   upper_s = store_read & survivor_s,  lower_s = store_read & !survivor_s,  keep = !store_read
+
+with ``bm(v, u, b)`` the D side of the 384 ``bm`` registers (the same
+metrics, registered for the LLR unit) and ``survivor_s`` the D side of
+``store_read_data[24+s]``, that is ``store_next[27:24]`` of the plan (review
+D3). No register is added, and the add-compare-select loop is unchanged.
+The override costs 192 AO222 and 32 AO21 against the plan's 32 cells, and
+touches the 384 ``bm`` nets, each of which gains a load.
+
+Cells and placement
+-------------------
+
+``eco/tile/survivor_select.tcl`` finds every object by query: the ``rbm``,
+``bm`` and ``dec`` registers and ``store_read_data[27:24]`` by name, the read
+enable as the ENA net of the store's read clock gate. Every new cell is
+SLVT. The read enable and the survivor bits leave the register file through
+a BUFx6f beside their released driver. Repair (``repair_design`` at a 50%
+slew and capacitance margin) ran with every released cell and net held
+(dont_touch), so that it sized and buffered the new nets alone, and its
+buffers became their SLVT twins.
+
+.. code-block:: text
+
+   eco tile: 238 cells added on 238 new nets
+   [INFO RSZ-0038] Inserted 30 buffers in 9 nets.
+   eco tile: 268 cells after repair
+   eco tile: 268 cells placed in fill, farthest 2.82 um from its first place, 366 fill cells taken out
+
+.. list-table:: New cells
+   :header-rows: 1
+
+   * - cells
+     - function
+   * - 192 AO222x2
+     - reduced metric bits
+   * - 32 AO21x1
+     - decision bits
+   * - 4 AND2x2, 4 NOR2x2, 1 INVx13
+     - upper_s, lower_s, keep (the INV sized by repair)
+   * - 5 BUFx6f
+     - read enable and survivor bits at the register file
+   * - 30 BUFx4f to BUFx16f
+     - repair's buffers on upper_s, lower_s and keep
+
+Each select starts between its register (counted twice) and the drivers of
+its inputs, each decoder at the middle of its loads. A new cell takes the
+nearest place that released fill alone covers, with every released cell
+LOCKED, and only the fill there is taken out; fill is then placed in the
+gaps again. The 366 fill cells taken out are listed in the ECO's
+``removed_fill.txt``.
+
+The new path at SS
+------------------
+
+On the placed ECO, with every wire estimated from the placement, the worst
+path through the new cells ran from the store's read address register
+through the read mux, a survivor buffer, ``upper_s``, two buffers and an
+AO222 to an ``rbm`` register, with 127.9 ps of setup slack at SS. The first
+placement, with the flow's 20% repair margin and RVT cells, had 11.0 ps on
+the same path, with one select driving 56 pins at a 235 ps edge; the 50%
+margin and SLVT cells were the fix.
+
+Route
+-----
+
+The first routes rerouted only the 881 nets with a pin on a new cell, with
+the other nets' wiring FIXED beyond 3 um of a new cell, as the top's ECO
+does. They stopped at 179 violations after 12 iterations, mostly M2 shorts
+and end-of-line keep-outs around the new cells, and the counts were the
+same, iteration by iteration, with the FIXED zone at 3 um, at 6 um and with
+no wiring FIXED at all. A route of the same placement with every signal net
+that has a pin within 3 um of a new cell taken off as well (5,296 nets;
+clock nets keep their wires) ended clean. Two such routes with the distant
+wiring FIXED, at six and at eight threads, each ended with two violations
+between VDD and a clock leaf on M4 after 64 iterations; three without any
+FIXED wiring, at six threads, ended clean. The ECO routes the placed DEF as
+it is at six threads (``eco/tile/route.tcl``, which also takes the nets of
+any violation left off for a second round that none of these routes needed).
+
+.. code-block:: text
+
+   eco route: 5296 nets without wiring, 0 with FIXED wiring
+   eco route: pin access 102.7 s
+   [INFO GRT-0018] Total wirelength: 67633 um
+   eco route: global route 3.8 s
+   eco route: detailed route 548.6 s
+   violations by iteration: 7068 603 307 18 7 7 1 1 1 1 1 1 1 0
+
+The router also changed the wiring of 18 nets that were not taken off,
+five of them clock nets; their wiring comes back with the rest. A first
+build of this ECO named each new net as its driving cell, and the
+parasitics then read a net's inner nodes (NET:N) as pins of that cell: 1,000
+and more warnings, and new nets partly unannotated, which had shown 73.6 ps
+of setup slack at SS where the annotated wires give 47.9 ps. New nets now
+end in ``_out``.
