@@ -147,7 +147,7 @@ flat-timing-v2: signoff-top-v2-slack
 	$(MAKE) flat-timing FLAT_VIEW=$(SIGNOFF_SLACK_OUT)/snook_sod_v2
 
 SIGNOFF_OWN := scan-shift four-state targets pin-order-check generated-docs-check flat-timing-v2 \
-	eco-tile-bench-released error-rates-check
+	eco-tile-bench-released eco-tile-bench-mutants error-rates-check
 
 signoff-own: eco-tile eco-top-v2
 	$(MAKE) -j $(SIGNOFF_PARALLEL) $(SIGNOFF_OWN)

@@ -439,7 +439,9 @@ path's setup slack to be measured.
        register file and the backward branch-metric unit gain ports. The ECO
        takes the bits from the D side of ``store_read_data[27:24]``.
      - The 2.0 vectors, with rule differences at the first stored step and
-       at the last one that reaches an output, in both store orders; the
-       bench on the ECO's netlist; equivalence of the ECO's netlist with
-       the patched RTL synthesised again.
+       at the last one that reaches an output (the step on sample 17), in
+       both store orders; ``make eco-tile-bench-mutants``, in which the bits
+       taken from ``store_read_data`` must fail the 2.0 bench; the bench on
+       the ECO's netlist; equivalence of the ECO's netlist with the patched
+       RTL synthesised again (``signoff/snook_tile_v2.toml``).
 

@@ -316,8 +316,17 @@ fewer errors than 1.x at h = -6 and +6, and no tap of the table worse than
 passes; the same check judged on the 1.x rule fails, as it must
 (``make error-rates-bad``).
 
-The hand-off views of the top come from the ECO of release 1.1 on the
-routed top of release 1.0 (``runs/eco.rst``). It gives the 83 tile inputs
+Release 2.0 changes the tile alone, by a functional ECO on its released
+routed database (``runs/eco_tile.rst``). The tile's abstract is the
+released one, so the top's database of release 1.1 is used unchanged, with
+the new tile's GDS merged again and the new tile's timing views. A chip
+that holds release 1.1 takes release 2.0 by the new GDS and views; the
+ports, the floorplan, the pin order and the clock entry are those of 1.1.
+The tile's own clock arrival moved by 1.1 ps at SS, and the top's timing
+tables above come from the views of release 2.0.
+
+The hand-off views of the top of release 1.1 come from the ECO of release
+1.1 on the routed top of release 1.0 (``runs/eco.rst``). It gives the 83 tile inputs
 whose edge read over 230.4 ps at SS a repeater of their own in the channel
 at their row's pin edge. The worst tile input now reads 241.6 ps at SS,
 so every tile input receives an edge within the 256 ps with which the tile

@@ -129,3 +129,81 @@ parasitics then read a net's inner nodes (NET:N) as pins of that cell: 1,000
 and more warnings, and new nets partly unannotated, which had shown 73.6 ps
 of setup slack at SS where the annotated wires give 47.9 ps. New nets now
 end in ``_out``.
+
+Sign-off of the tile
+--------------------
+
+``signoff run signoff/snook_tile_v2.toml --record`` (the tile's locked
+limits and modes, equivalence against the patched RTL synthesised again,
+bench, coverage and mutants on the patched RTL with the 2.0 vectors, and
+``[frozen]`` against the released routed tile) read SIGNOFF OPEN: 27 checks
+passed, and the goals that no 1.1 figure may get worse failed on hold and
+clock slew, which stand in ``signoff/pending``. Equivalence, the RTL check,
+gate-level simulation, DRC (0), the router (0), LVS and every slack item
+passed.
+
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed
+   PASS  equiv        5 of 5 items passed
+   PASS  drc          3 of 3 items passed
+   OPEN  goals        6 of 13 items passed
+           fail hold_slack_func_FF_ns: 0.004046 (at least 0.0046)
+           fail clock_slew_ps: 50.163 (at most 49.3)
+   SIGNOFF OPEN snook_tile_v2 (not signed off): 27 passed; open: goals
+
+``[frozen]`` found no change to the ports, pins, pin order, outline, clock
+tree or placement, with 268 cells added, none removed, resized or moved,
+and 4,703 nets whose wiring differs.
+
+.. list-table:: Tile, release 1.1 against 2.0 (sign-off figures)
+   :header-rows: 1
+
+   * - figure
+     - 1.1
+     - 2.0
+   * - setup slack, SS / TT / FF
+     - +134.9 / +389.1 / +496.1 ps
+     - +47.9 / +321.4 / +460.1 ps
+   * - hold slack, SS / TT / FF
+     - +25.6 / +12.5 / +4.7 ps
+     - +24.7 / +11.8 / +4.0 ps
+   * - port skew, SS
+     - 8.1 ps
+     - 8.1 ps
+   * - clock slew, TT
+     - 49.2 ps
+     - 50.2 ps
+   * - clock arrival, SS
+     - 256.2 ps
+     - 257.3 ps
+   * - static drop
+     - 0.28%
+     - 0.24%
+   * - cells placed, cell area
+     - 25,666, 4,026.1 um2
+     - 25,934, 4,069.2 um2
+   * - wire
+     - 185,368 um
+     - 189,830 um
+   * - power
+     - 10.95 mW
+     - 10.41 mW
+   * - mutants, all and control
+     - 29/30, 19/20
+     - 29/30, 19/20
+
+The worst setup path at SS is the new one: from the store's read address
+register through the read mux, the survivor buffer, ``upper_1``, two
+buffers and an AO222 to ``rbm[75]``, 47.9 ps. The worst hold path at FF is
+unchanged, ``u_regfile/g_entry[22].data[12]`` to ``data[19]``'s scan input,
+and lost 0.6 ps: its capture leaf reads 0.4 ps later and the shared clock
+path shifts, where the survivor nets from the register file to the
+backward branch-metric unit and the nets routed again around them pass
+beside the entry's clock leaf. The clock slew rose at
+``u_regfile/g_entry[20].data[3]`` in the same area. Both remain well inside
+the limits (0 ps of hold, 60 ps of clock slew at TT), but the goal that no
+1.1 figure gets worse is not met. No fix was tried: a hold fix on these
+released paths would add cells to released nets, which the ECO does not
+do, and a route that keeps the register file's clock leaves apart from the
+new nets was not found within this record.

@@ -283,6 +283,26 @@ did not keep.
      - 0
      - 2,037.6
      - release, eco
+   * - functional ECO of release 2.0, touched nets alone routed again (commit df2f341 and scripts since)
+     - tile
+     - detailed route, stopped
+     - n/r
+     - n/r
+     - n/r
+     - 0
+     - 179 after 12 iterations
+     - n/r
+     - eco_tile
+   * - functional ECO of release 2.0 on the released tile (commit fc0635a)
+     - tile
+     - GDS, whole sign-off (OPEN on seven goals), views
+     - +47.9
+     - 0
+     - +4.0 ps at FF
+     - 0
+     - 0
+     - 4,069.2
+     - eco_tile
 
 Other records: ``bench`` (bench and workload figures), ``mutants`` (mutant
 results and survivors), ``coverage`` (line and branch coverage),
@@ -290,5 +310,6 @@ results and survivors), ``coverage`` (line and branch coverage),
 ``four_state`` (both resets from an unknown state on the gate netlists),
 ``targets`` (targets outside the sign-off command), ``flat_timing``
 (both levels timed flat), ``tile_route`` (the tile's routing time),
-``power_grid`` (the top's grid), ``release`` (the release runs) and ``eco``
-(the ECO at the tile inputs).
+``power_grid`` (the top's grid), ``release`` (the release runs), ``eco``
+(the ECO at the tile inputs) and ``eco_tile`` (the functional ECO of
+release 2.0 in the tile).

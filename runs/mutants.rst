@@ -323,3 +323,57 @@ no mutant. With tile 0 held in reset ten cycles longer than the other tiles
 in a scratch copy of the RTL, the top's workload run stopped on
 ``g_strobe_check[0].strobe_out_of_reset`` at 72 ns, after the first reset, as
 the check should.
+
+Release 2.0
+-----------
+
+The sign-off command's mutant check ran on the patched RTL with the 2.0
+bench and vectors (``signoff/snook_tile_v2.toml``, the recorded sign-off
+run of the tile): 29 of 30 caught in all modules and 19 of 20 in control,
+with one more proved equivalent. The survivors are 2 and 98, as in 1.x,
+and their proofs still apply, since the forward branch-metric unit and the
+window control are unchanged.
+
+A first run left mutant 7 too, a saturated backward metric for u = +1
+read as 62. The 1.x vectors catch it through the tie windows, where the
+62 decides a backward compare. Under 2.0 those windows fall in the stored
+span, where the stored survivor replaces the compare, and the mutant then
+changed no LLR of the 2.0 vectors. The 2.0 sweep set now carries, in the
+tie windows' slots, quiet windows with one burst in the warm-up (samples
+L+18 to L+21), at taps -4 to -16, where u = +1 and u = -7 tie at 63 in a
+backward compare; ``tap_sweep`` catches the mutant there.
+
+None of the 30 drawn mutants falls in the lines that 2.0 adds, so
+``make eco-tile-bench-mutants`` (``eco/tile/bench_mutants.sh``) mutates
+them by hand, one at a time, and builds the 2.0 tile bench on each copy.
+Every one must fail the bench on LLRs alone, and the check fails on the
+unchanged RTL (``--unchanged``), where the bench passes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutation
+     - ``tap_sweep``
+     - ``full_rate``
+   * - ``store_read`` held at 1 in the select
+     - 20 LLR errors
+     - 20 LLR errors
+   * - survivor bit inverted
+     - 20 LLR errors
+     - 20 LLR errors
+   * - survivor bits of two states swapped
+     - 20 LLR errors
+     - 20 LLR errors
+   * - bits from ``store_read_data`` (review D3)
+     - 20 LLR errors
+     - 20 LLR errors
+   * - bits 23:20 of ``store_next``
+     - 20 LLR errors
+     - 20 LLR errors
+   * - none (``--unchanged``)
+     - passes, so the check fails
+     - passes
+
+The bench stops at 20 errors. ``make eco-tile-bench-released`` runs the
+2.0 bench on the released RTL, which behaves as ``store_read`` held at 0,
+and it fails there too.

@@ -1,6 +1,48 @@
 Releases
 ========
 
+Release 2.0
+-----------
+
+Release 2.0 is release 1.1 with the backward survivor rule of the plan's
+release 2.0 section, made by a functional ECO in the tile
+(``runs/eco_tile.rst``). It is not released yet: its clean release run has
+not been made, and the tag ``v2.0`` does not exist.
+
+Its ``make signoff`` rebuilds both levels with the flow of release 1.0,
+checks the rebuilt tile (``eco/tile/released_tile.sha256``), the rebuilt
+top of release 1.0 (``eco/released_top.sha256``) and the 1.1 ECO's top
+(``eco/released_eco.sha256``) against their recorded sums, applies the
+tile's ECO, and signs off two configurations: ``snook_tile_v2`` and
+``snook_sod_v2``. The configurations of releases 1.0 and 1.1 (``snook_tile``,
+``snook_sod``, ``snook_sod_eco``) are checked by those sums only. The tile's
+ECO, the resynthesis of the patched RTL and the tile's sign-off run beside
+the top's flow and ECO; the top's sign-off runs beside the views and the
+project's own checks on release 2.0: the target rows of both levels, flat
+timing against the new tile's views, scan shift, four-state simulation, the
+south-edge pin order, the generated tables, the 2.0 bench against the
+released RTL and against the hand-made mutants of the new lines, and the
+error-rate targets.
+
+In the working checkout, the parts of that run were made one by one on the
+commits of this release's records: the 1.1 ECO, rebuilt with the final
+step that the tile's ECO shares, equalled its record bit for bit; the
+tile's ECO ran through GDS and views, with its abstract equal to the
+released one; ``signoff --record`` read SIGNOFF OPEN on ``snook_tile_v2``
+on seven goals in ``signoff/pending`` (hold and clock slew a little worse
+than 1.1's), so the top's check of levels is open too; scan shift,
+four-state simulation, the 9 tile and 32 top target rows, the pin order,
+both bench checks and the error-rate check passed.
+
+The phases expected from the runs of 1.1 and of this ECO, at the pinned
+thread counts: tile flow 35 min; then the tile's ECO (about 35 min with its
+GDS and views) and sign-off (12 min) beside the top's flow (89 min) and the
+1.1 ECO (23 min); the top's GDS merged again with the new tile (13 min);
+then the top's sign-off (about 60 min, most of it DRC) beside the views and
+the own checks. That is about 3 h 50 min, and about 9 h 30 min on a host
+2.5 times slower, which a second session finishes, since ``make signoff``
+resumes by stage.
+
 Release 1.1
 -----------
 
