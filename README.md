@@ -21,6 +21,27 @@ model is `model/snook_model.py`.
 
 ## Status
 
+Release 2.0 is in the working tree and not released: its clean release
+run has not been made, and it is not signed off. It changes the backward
+survivor rule (plan, Backward survivor in release 2.0), which removes the
+error floor at zero noise at taps of +/-3 (0.219% and 0.271% in 1.x, 0.000%
+in 2.0) and lowers it at larger taps, by a functional ECO on the released
+routed tile (`make eco-tile`, `eco/tile/`, `runs/eco_tile.rst`). The RTL
+change is a patch that make applies to a copy of `rtl/`; the model computes
+both rules. The ECO adds 268 SLVT cells in fill (192 AO222 and 32 AO21 at
+the backward branch-metric registers' inputs, decoders and buffers), moves
+no released cell, and routes 5,296 nets again; the tile's abstract equals
+the released one, so the top of release 1.1 serves unchanged with the new
+tile's GDS and views. On `signoff/snook_tile_v2.toml` the tile reads
+SIGNOFF OPEN: equivalence with the patched RTL, `[frozen]`, DRC, bench,
+coverage and mutants pass, setup is +47.9 ps at SS on the new path, but
+hold is 0.6 to 0.8 ps and the clock slew 0.9 ps worse than in 1.1, against
+the goal that no 1.1 figure gets worse (`signoff/pending`). The top's
+configuration `signoff/snook_sod_v2.toml` is therefore open on its check
+of levels. The error-rate targets, scan shift, four-state simulation, all
+9 tile and 32 top target rows, the pin order and flat timing were run on
+2.0 in the working checkout (`runs/eco_tile.rst`, `runs/release.rst`).
+
 Release 1.1 is commit 37e5508 (tag v1.1). It is release 1.0 with an ECO
 on the released top (`make eco`, `eco/`, `runs/eco.rst`) that closes the
 one target that 1.0 left open: every tile input whose edge read over
@@ -123,6 +144,7 @@ run of commit 37e5508, which read the same figures).
 | DRC, LVS, antenna | clean | tile and top clean (third routed tile, ECO top); the kit has no antenna rules | `runs/signoff.rst` |
 | slew | 320 ps data, 60 ps clock; 256 ps at the tile inputs, with which the tile is characterized | tile none over, clock 49.2 ps at TT (third routed tile); top none over, clock 45.4 ps at TT, tile inputs at most 241.6 ps at SS, the new repeaters' inputs up to 295.6 ps (ECO top; 291.6 ps at 10 tile inputs on the final top) | `runs/signoff.rst`, `runs/clock_tree.rst` |
 | one clean rebuild signs off both levels | SIGNOFF PASS on the tile and the top | release 1.1: SIGNOFF PASS on the tile and the ECO's top, and `--release` passes on both (release run of commit 37e5508); release 1.0: the same on the tile and the top (release run of commit d1c1557) | `runs/release.rst` |
+| bit errors at zero noise, release 2.0 (own targets) | at most 0.01% at h = -3 and +3, fewer than 1.x at h = -6 and +6, no tap of -8 to +8 worse than 1.x at 0 and 1 LSB of noise | 0.000% at -3 and +3 (1.x 0.219% and 0.271%), 1.378% and 0.917% at -6 and +6 (1.x 1.760% and 1.294%), no tap worse; reference model, 38,400 bits a tap | `doc/integration.rst`, `make error-rates-check` |
 | detailed routing time of the tile | about 90 minutes on 8 threads | 11 min 12 s (third routed tile; 4 h 16 min before) | `runs/tile_route.rst` |
 
 Open: the register port's cfg_clk tolerance (R28, an integration
@@ -148,8 +170,9 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the model tests and the vector check, `signoff run --only
-lock,design,bench,mutants,coverage` on both levels and `--only lock,design`
-on the ECO's configuration, the tile flow through placement with its stage
+lock,design,bench,mutants,coverage` on both levels and on the 2.0 tile,
+`--only lock,design,bench,coverage` on the 2.0 top (whose mutants run in
+`make signoff`), `--only lock,design` on the 1.1 ECO's configuration, the tile flow through placement with its stage
 checks, the floorplan and scan check, and `signoff run --early` on both
 levels, in parallel lanes, and ends with a line `N passed, N failed`.
 A clean clone of commit e0995bd, the records of release 1.1, passed it
@@ -180,7 +203,13 @@ Other targets:
 | `make signoff-top` | `signoff run` on the top of release 1.0 |
 | `make generated-docs-check`, `make generated-docs-copy` | compare the integration notes' generated tables with those of the views, or copy them in |
 | `make layout-picture` | the routed top's picture in `runs/route/`, without the mesh |
-| `make signoff` | every level from a clean checkout to GDS, the check that the rebuilt top is the released one, the ECO, `signoff run` on the tile beside the top's flow, then on the ECO's top beside the hand-off views and the project's own checks |
+| `make eco-tile-src`, `make eco-tile-synth` | the patched copies of `rtl/` and `tb/` for release 2.0, and their synthesis |
+| `make eco-tile` | the functional ECO of release 2.0 on a copy of the released routed tile, with its GDS and views, into `build/eco/snook_tile` |
+| `make eco-top-v2` | the top of release 1.1 with the new tile's GDS, into `build/eco/snook_sod_v2` |
+| `make signoff-tile-v2`, `make signoff-top-v2` | `signoff run` on the 2.0 configurations |
+| `make error-rates`, `make error-rates-check`, `make error-rates-bad` | the error-rate table of both rules, the 2.0 targets, and the targets judged on the 1.x rule, which must fail |
+| `make eco-tile-bench-released`, `make eco-tile-bench-mutants` | the 2.0 tile bench on the released RTL and on hand-made mutants of the new lines, which must all fail it |
+| `make signoff` | every level from a clean checkout to GDS, the checks that the rebuilt tile, top and 1.1 ECO are the released ones, the tile's ECO and its `signoff run` beside the top's flow and ECO, then `signoff run` on the 2.0 top beside the hand-off views and the project's own checks |
 
 `build/` holds every result. It may be a link to a folder elsewhere; stages
 rerun when the content of their inputs changes.
