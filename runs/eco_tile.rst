@@ -207,3 +207,55 @@ the limits (0 ps of hold, 60 ps of clock slew at TT), but the goal that no
 released paths would add cells to released nets, which the ECO does not
 do, and a route that keeps the register file's clock leaves apart from the
 new nets was not found within this record.
+
+Sign-off of the top
+-------------------
+
+The top of release 2.0 is the 1.1 ECO's top, copied after its sums check,
+with the GDS merged again with the new tile's (``make eco-top-v2``; the
+merge's log shows no unknown via or macro). ``signoff run
+signoff/snook_sod_v2.toml --record`` (the top's locked limits and modes,
+the new tile's views and GDS, bench and coverage on the patched RTL, and
+``[frozen]`` against the 1.1 ECO's top with every item kept) read SIGNOFF
+FAIL on a first run: its ``[frozen]`` start was the 1.1 ECO's database,
+and the check stops when the start is the final layout itself, which the
+2.0 top is by design. The start is now the 1.1 ECO's DEF, which its
+release record's sums also cover, and ``--only frozen`` passed all nine
+items (ports, netlist, logic, clock tree, placement, base layers, pins,
+pin order, outline) with no change. Every other check of that run passed
+(DRC in 2,977 s, 0 violations), the goals that no 1.1 figure may get worse
+passed 23 of 23, and the check of levels is open on the tile's own OPEN
+verdict.
+
+.. list-table:: Top, release 1.1 against 2.0 (sign-off figures)
+   :header-rows: 1
+
+   * - figure
+     - 1.1
+     - 2.0
+   * - setup slack, SS / TT / FF
+     - +100.3 / +264.0 / +341.5 ps
+     - +101.6 / +265.4 / +341.5 ps
+   * - hold slack, SS / TT / FF
+     - +24.2 / +15.8 / +10.0 ps
+     - +24.2 / +15.8 / +10.0 ps
+   * - port skew, clock slew
+     - 41.3 ps, 45.4 ps
+     - 41.3 ps, 45.4 ps
+   * - static drop
+     - 1.32%
+     - 1.25%
+   * - power, the 16 tiles
+     - 182.7 mW, 175.2 mW
+     - 173.6 mW, 166.5 mW
+   * - mutants, all and control
+     - 30/30, 17/20
+     - 30/30, 17/20
+
+Only the figures that the tile's views feed moved. The new tile's clock
+arrival at SS is 1.1 ps later (257.3 against 256.2 ps), so paths into the
+tiles, which set the worst setup at SS and TT, gain about 1.3 ps. The
+tiles' power is taken from the tile's own sign-off run, whose bench now
+runs the 2.0 vectors; that run read 10.41 mW against 10.95 mW, and the
+top's power and drop follow it. This was not traced further. Hold, skew
+and slew at the top equal those of 1.1 to the report's last digit.

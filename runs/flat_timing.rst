@@ -448,3 +448,17 @@ own, not through the whole target. A top register that the view run
 reaches only from a top register counts as a top path here, although the
 plan counts a top register that a tile also feeds as a path out of a tile,
 so the bound does not cover those endpoints.
+
+Release 2.0
+-----------
+
+``make flat-timing-v2`` timed the 2.0 tile's netlist and parasitics in
+each of the 16 tiles of the 1.1 ECO's top, in both modes at SS and FF,
+against the view run of ``signoff/snook_sod_v2.toml`` (the new tile's
+views), and passed. Setup is +47.9 ps at SS, inside a tile on the new path
+from ``store_read_addr`` to ``rbm``, and hold +4.0 ps at FF, inside a tile
+on the register file's scan path from ``g_entry[22].data[12]``, both as in
+the tile's own sign-off. The boundary rows keep the bounds, with the worst
+shortfall of flat against view 26.7 ps at SS and 13.6 ps at FF, on
+setup into the tiles (26.6 and 13.6 ps in 1.1); the top's own paths agree
+with the view run within 0.003 ps.

@@ -332,7 +332,9 @@ bench and vectors (``signoff/snook_tile_v2.toml``, the recorded sign-off
 run of the tile): 29 of 30 caught in all modules and 19 of 20 in control,
 with one more proved equivalent. The survivors are 2 and 98, as in 1.x,
 and their proofs still apply, since the forward branch-metric unit and the
-window control are unchanged.
+window control are unchanged. The top's run on the patched RTL
+(``signoff/snook_sod_v2.toml``) read 30/30 and 17/20, with the survivors
+90, 91 and 102 of 1.x.
 
 A first run left mutant 7 too, a saturated backward metric for u = +1
 read as 62. The 1.x vectors catch it through the tie windows, where the

@@ -69,9 +69,12 @@ from = ["u_reg_port.held_address", "u_reg_port.held_write", "u_reg_port.held_dat
 reason = "The held address, write flag and data are loaded on the edge that raises the request and stay unchanged until the acknowledge has returned, and the core uses them only in the access cycle that follows u_regs.u_request_sync. The read value is loaded in that access cycle, before the acknowledge rises, and the port captures it through u_capture_gate only once u_reg_port.u_acknowledge_sync shows the acknowledge."
 
 # the top of release 1.1
-# The top's own layout is that of release 1.1, so every item is kept.
+# The top's own layout is that of release 1.1, so every item is kept. The
+# start is the 1.1 ECO's DEF, which its release record's sums cover: from
+# its database, of which the 2.0 top is a copy, the check stops at once
+# ("frozen.start is the final layout itself").
 [frozen]
-start = "build/eco/snook_sod/6_final.odb"
+start = "build/eco/snook_sod/6_final.def"
 keep = ["ports", "netlist", "logic", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
 
 # no figure worse than release 1.1

@@ -37,10 +37,16 @@ SIGNOFF OPEN: equivalence with the patched RTL, `[frozen]`, DRC, bench,
 coverage and mutants pass, setup is +47.9 ps at SS on the new path, but
 hold is 0.6 to 0.8 ps and the clock slew 0.9 ps worse than in 1.1, against
 the goal that no 1.1 figure gets worse (`signoff/pending`). The top's
-configuration `signoff/snook_sod_v2.toml` is therefore open on its check
-of levels. The error-rate targets, scan shift, four-state simulation, all
-9 tile and 32 top target rows, the pin order and flat timing were run on
-2.0 in the working checkout (`runs/eco_tile.rst`, `runs/release.rst`).
+configuration `signoff/snook_sod_v2.toml` (the top of release 1.1 with the
+new tile, `[frozen]` against the 1.1 ECO's top with every item kept) is
+therefore open on its check of levels; every other check passed, and no
+1.1 figure of the top got worse (setup +101.6 ps at SS, hold +24.2 / +15.8
+/ +10.0 ps, port skew 41.3 ps, drop 1.25%). The error-rate targets, scan
+shift, four-state simulation, all 9 tile and 32 top target rows, the pin
+order and flat timing (setup +47.9 ps at SS and hold +4.0 ps at FF, both
+inside a tile) passed on 2.0 in the working checkout (`runs/eco_tile.rst`,
+`runs/release.rst`). The figures in the table below are still those of
+release 1.1 unless a row names 2.0.
 
 Release 1.1 is commit 37e5508 (tag v1.1). It is release 1.0 with an ECO
 on the released top (`make eco`, `eco/`, `runs/eco.rst`) that closes the
@@ -175,8 +181,10 @@ lock,design,bench,mutants,coverage` on both levels and on the 2.0 tile,
 `make signoff`), `--only lock,design` on the 1.1 ECO's configuration, the tile flow through placement with its stage
 checks, the floorplan and scan check, and `signoff run --early` on both
 levels, in parallel lanes, and ends with a line `N passed, N failed`.
-A clean clone of commit e0995bd, the records of release 1.1, passed it
-with an empty HOME (5 passed, 0 failed, 20 min 29 s).
+A clean clone of commit e93f927, with the 2.0 lanes, passed it with an
+empty HOME (7 passed, 0 failed, 24 min 55 s, with a sign-off run of the top
+beside it; the two 2.0 lanes ended after 3 min 15 s, and the flow lane set
+the time).
 
 Other targets:
 
