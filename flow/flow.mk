@@ -21,9 +21,11 @@ flow_finish_run = $(call flow_finish,$(1)) run RUN_SCRIPT=$(CURDIR)/$(2) RUN_LOG
 # files' contents enter the hash, never their paths, so that another
 # checkout of the same commit finds its stages up to date. Settings that a
 # recipe passes on the command line are the second argument.
+# Each shell writes its own new stamp, since the release run's tile ECO
+# checks the tile's stamps in a second make beside the top's flow.
 flow_stamp = mkdir -p $(@D) && sums=$$(sha256sum $(1)) && \
-	{ echo "$$sums" | cut -d' ' -f1 && echo '$(FLOW_DONT_USE) $(FLOW_CORES)$(if $(2), $(2))'; } | sha256sum > $@.new && \
-	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	{ echo "$$sums" | cut -d' ' -f1 && echo '$(FLOW_DONT_USE) $(FLOW_CORES)$(if $(2), $(2))'; } | sha256sum > $@.$$$$.new && \
+	if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 
 # A check keeps its report only when it passes.
 flow_check = $(2) || { rm -f $(1); exit 1; }
