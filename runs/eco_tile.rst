@@ -222,10 +222,18 @@ and the check stops when the start is the final layout itself, which the
 2.0 top is by design. The start is now the 1.1 ECO's DEF, which its
 release record's sums also cover, and ``--only frozen`` passed all nine
 items (ports, netlist, logic, clock tree, placement, base layers, pins,
-pin order, outline) with no change. Every other check of that run passed
-(DRC in 2,977 s, 0 violations), the goals that no 1.1 figure may get worse
-passed 23 of 23, and the check of levels is open on the tile's own OPEN
-verdict.
+pin order, outline) with no change. A second whole run with ``--record``
+and the DEF start read SIGNOFF OPEN: 29 checks passed, among them
+``[frozen]`` and DRC (0 violations), the goals that no 1.1 figure may get
+worse passed 23 of 23, and only the check of levels is open, on the tile's
+own OPEN verdict (``signoff/pending``).
+
+.. code-block:: text
+
+   PASS  goals        23 of 23 items passed
+   OPEN  levels       0 of 1 items passed
+           fail snook_tile: build/signoff/snook_tile_v2/report.json says OPEN
+   SIGNOFF OPEN snook_sod_v2 (not signed off): 29 passed; open: levels
 
 .. list-table:: Top, release 1.1 against 2.0 (sign-off figures)
    :header-rows: 1

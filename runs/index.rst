@@ -303,6 +303,16 @@ did not keep.
      - 0
      - 4,069.2
      - eco_tile
+   * - top of release 1.1 with the 2.0 tile (commit 2db86c4)
+     - top
+     - GDS merged again, whole sign-off (OPEN on levels)
+     - +101.6
+     - 0
+     - +10.0 ps at FF
+     - 0
+     - 0
+     - 2,037.6
+     - eco_tile
 
 Other records: ``bench`` (bench and workload figures), ``mutants`` (mutant
 results and survivors), ``coverage`` (line and branch coverage),

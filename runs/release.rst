@@ -30,7 +30,8 @@ step that the tile's ECO shares, equalled its record bit for bit; the
 tile's ECO ran through GDS and views, with its abstract equal to the
 released one; ``signoff --record`` read SIGNOFF OPEN on ``snook_tile_v2``
 on seven goals in ``signoff/pending`` (hold and clock slew a little worse
-than 1.1's), so the top's check of levels is open too; scan shift,
+than 1.1's), so ``snook_sod_v2`` read SIGNOFF OPEN on its check of levels
+alone, with 29 checks passing; scan shift,
 four-state simulation, the 9 tile and 32 top target rows, the pin order,
 both bench checks and the error-rate check passed.
 

@@ -39,7 +39,8 @@ hold is 0.6 to 0.8 ps and the clock slew 0.9 ps worse than in 1.1, against
 the goal that no 1.1 figure gets worse (`signoff/pending`). The top's
 configuration `signoff/snook_sod_v2.toml` (the top of release 1.1 with the
 new tile, `[frozen]` against the 1.1 ECO's top with every item kept) is
-therefore open on its check of levels; every other check passed, and no
+therefore open on its check of levels (SIGNOFF OPEN, 29 checks passed,
+with `--record`); every other check passed, and no
 1.1 figure of the top got worse (setup +101.6 ps at SS, hold +24.2 / +15.8
 / +10.0 ps, port skew 41.3 ps, drop 1.25%). The error-rate targets, scan
 shift, four-state simulation, all 9 tile and 32 top target rows, the pin
