@@ -182,10 +182,10 @@ lock,design,bench,mutants,coverage` on both levels and on the 2.0 tile,
 `make signoff`), `--only lock,design` on the 1.1 ECO's configuration, the tile flow through placement with its stage
 checks, the floorplan and scan check, and `signoff run --early` on both
 levels, in parallel lanes, and ends with a line `N passed, N failed`.
-A clean clone of commit e93f927, with the 2.0 lanes, passed it with an
-empty HOME (7 passed, 0 failed, 24 min 55 s, with a sign-off run of the top
-beside it; the two 2.0 lanes ended after 3 min 15 s, and the flow lane set
-the time).
+A clean clone of commit 6dbff3a, with the 2.0 lanes, passed it with an
+empty HOME (7 passed, 0 failed, 26 min 18 s). The two 2.0 lanes end within
+about 3 minutes, and the flow lane sets the time, over the 20 minutes that
+CI aims at; release 1.1's CI took 20 min 29 s with the same flow lane.
 
 Other targets:
 
