@@ -291,6 +291,16 @@ no released cell moves or changes. Every signal net with a pin within 3 um
 of a new cell is routed again with the touched nets, 5,296 in all, since
 the touched nets alone did not converge.
 
+Those nets also run beside the register file's clock leaves, whose wiring
+stays, but whose coupling moves along them: on the routed ECO, the far
+sinks of two leaves read up to 1.4 ps more clock edge at TT than in 1.1,
+and one scan path captured on one of them lost 0.8 ps of hold. The ECO's
+last step (``eco/tile/clock_leaves.tcl``) times the routed tile at each
+corner, and every leaf driver whose sinks exceed the released tile's worst
+clock edge or hold slack takes its SLVT twin, same footprint, place and
+sinks; the same timing must then find nothing. It swapped two BUFx8 drivers,
+which ``[frozen]`` names under ``except`` for its clock-tree item.
+
 The tile's abstract equals the released one, so the top of release 1.1
 serves unchanged: ``make eco-top-v2`` copies its database, netlist,
 constraints and parasitics and merges its GDS again with the new tile's.

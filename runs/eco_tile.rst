@@ -130,31 +130,88 @@ and more warnings, and new nets partly unannotated, which had shown 73.6 ps
 of setup slack at SS where the annotated wires give 47.9 ps. New nets now
 end in ``_out``.
 
+Clock leaves
+------------
+
+The first sign-off of this ECO (below) missed the goals on hold and clock
+slew by less than 1.5 ps, on two leaves of the register file's clock. A
+session a corner on the routed ECO and on the released tile, each extracted
+with the kit's rules as the views are, gave the same figures as the
+sign-off and showed:
+
+- The wiring of both leaves, ``clknet_1_0__leaf_u_regfile/g_entry[20].entry_clk``
+  and ``..._g_entry[22].entry_clk_split0``, is the released one (their DEF
+  entries are equal), and so is their drivers' input edge. The leaf of
+  entry 20 even carries 0.05 fF less in all (15.48 against 15.53 fF of
+  wire), but its coupling moved along it: 0.79 fF to
+  ``u_regfile/_01670_`` is gone, and 0.63 fF to ``u_regfile/net1075`` and
+  0.31 fF to ``fwd_norm_surv[1]`` are new, all of them nets that the ECO
+  routes again. Its far sinks' wire delay rose from 13.5 to 13.9 ps at TT,
+  and their edge from 49.2 to 50.2 ps.
+- The scan path from ``g_entry[22].data[12]`` to ``data[19]``'s scan input
+  is the only endpoint under the released tile's worst hold at any corner
+  (24.7 / 11.8 / 4.0 ps against 25.6 / 12.5 / 4.7 ps); the next ones read
+  30.4 / 16.3 / 5.8 ps. Its capture sink is the far end of the second leaf,
+  whose edge rose from 48.5 to 50.0 ps and whose arrival came 0.5 ps later
+  against its launch.
+
+Keeping the rerouted nets off these leaves would need a route that the
+router does not repeat run to run. The ECO's last step changes no wire
+instead (``eco/tile/clock_leaves.tcl``, ``make`` stage
+``clock_leaves.txt``): it times the routed ECO in the functional mode, one
+session a corner, lists each clock sink whose edge at TT exceeds the
+released tile's worst (49.2 ps) and each hold endpoint under the released
+tile's worst slack at its corner (25.6, 12.5 and 4.7 ps), and gives the
+leaf driver of each its SLVT twin, which has the same footprint and pins.
+The parasitics are extracted again, and the same timing must then find
+nothing, or the step fails (``make eco-tile-leaves-bad`` shows that check
+failing on a bound that the tile cannot meet). The shift mode is left to the
+sign-off: with the clock gates' test enable held at 1, OpenSTA passes no
+clock edge through them. On this route it found eight lines and swapped two
+BUFx8 drivers:
+
+.. code-block:: text
+
+   hold slow func 24.746 u_regfile/g_entry[22].data[19]$_DFF_P_/SI clkbuf_1_0__f_u_regfile/g_entry[22].entry_clk_split0
+   slew typical func 50.163 u_regfile/g_entry[20].data[3]$_DFF_P_/CLK clkbuf_1_0__f_u_regfile/g_entry[20].entry_clk
+   hold fast func 4.046 u_regfile/g_entry[22].data[19]$_DFF_P_/SI clkbuf_1_0__f_u_regfile/g_entry[22].entry_clk_split0
+   clock leaves: 2 leaf drivers take their SLVT twin
+   done slow func: 0 hold endpoints under 25.6 ps, 0 of 0 clock sinks over no bound
+   done typical func: 0 hold endpoints under 12.5 ps, 0 of 4688 clock sinks over 49.2 ps
+   done fast func: 0 hold endpoints under 4.7 ps, 0 of 0 clock sinks over no bound
+
+The two drivers stay in their places with their sinks, so ``[frozen]``
+lists them under ``except`` for its clock-tree item, with the reason; every
+other clock cell is kept. This is a repair outside the new cells, which the
+ECO otherwise does not make.
+
 Sign-off of the tile
 --------------------
 
 ``signoff run signoff/snook_tile_v2.toml --record`` (the tile's locked
 limits and modes, equivalence against the patched RTL synthesised again,
 bench, coverage and mutants on the patched RTL with the 2.0 vectors, and
-``[frozen]`` against the released routed tile) read SIGNOFF OPEN: 27 checks
-passed, and the goals that no 1.1 figure may get worse failed on hold and
-clock slew, which stand in ``signoff/pending``. Equivalence, the RTL check,
-gate-level simulation, DRC (0), the router (0), LVS and every slack item
-passed.
+``[frozen]`` against the released routed tile) first read SIGNOFF OPEN on
+the routed ECO without its last step (commit fc0635a): 27 checks passed,
+and the goals that no 1.1 figure may get worse failed on hold (24.7 / 11.8
+/ 4.0 ps against 25.6 / 12.5 / 4.7 ps) and clock slew (50.2 against
+49.2 ps). With the two leaf drivers swapped (above), the same configuration
+with ``--record`` read SIGNOFF PASS in the working checkout: 28 checks
+passed, the 13 goals among them. ``[frozen]`` found no change to the ports,
+pins, pin order, outline or placement, and none to the clock tree beyond
+the two drivers that it lists, with 268 cells added, 2 resized, none
+removed or moved, and 4,703 nets whose wiring differs. Equivalence, the RTL
+check, gate-level simulation, DRC (0), the router (0), LVS and every slack
+item passed.
 
 .. code-block:: text
 
-   PASS  frozen       6 of 6 items passed
+   PASS  frozen       7 of 7 items passed
+           note: clock_tree: frozen.except allows 2 changes
    PASS  equiv        5 of 5 items passed
    PASS  drc          3 of 3 items passed
-   OPEN  goals        6 of 13 items passed
-           fail hold_slack_func_FF_ns: 0.004046 (at least 0.0046)
-           fail clock_slew_ps: 50.163 (at most 49.3)
-   SIGNOFF OPEN snook_tile_v2 (not signed off): 27 passed; open: goals
-
-``[frozen]`` found no change to the ports, pins, pin order, outline, clock
-tree or placement, with 268 cells added, none removed, resized or moved,
-and 4,703 nets whose wiring differs.
+   PASS  goals        13 of 13 items passed
+   SIGNOFF PASS snook_tile_v2: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
 
 .. list-table:: Tile, release 1.1 against 2.0 (sign-off figures)
    :header-rows: 1
@@ -167,16 +224,16 @@ and 4,703 nets whose wiring differs.
      - +47.9 / +321.4 / +460.1 ps
    * - hold slack, SS / TT / FF
      - +25.6 / +12.5 / +4.7 ps
-     - +24.7 / +11.8 / +4.0 ps
+     - +30.9 / +16.3 / +5.8 ps
    * - port skew, SS
      - 8.1 ps
      - 8.1 ps
    * - clock slew, TT
      - 49.2 ps
-     - 50.2 ps
+     - 48.1 ps
    * - clock arrival, SS
      - 256.2 ps
-     - 257.3 ps
+     - 257.2 ps
    * - static drop
      - 0.28%
      - 0.24%
@@ -195,18 +252,11 @@ and 4,703 nets whose wiring differs.
 
 The worst setup path at SS is the new one: from the store's read address
 register through the read mux, the survivor buffer, ``upper_1``, two
-buffers and an AO222 to ``rbm[75]``, 47.9 ps. The worst hold path at FF is
-unchanged, ``u_regfile/g_entry[22].data[12]`` to ``data[19]``'s scan input,
-and lost 0.6 ps: its capture leaf reads 0.4 ps later and the shared clock
-path shifts, where the survivor nets from the register file to the
-backward branch-metric unit and the nets routed again around them pass
-beside the entry's clock leaf. The clock slew rose at
-``u_regfile/g_entry[20].data[3]`` in the same area. Both remain well inside
-the limits (0 ps of hold, 60 ps of clock slew at TT), but the goal that no
-1.1 figure gets worse is not met. No fix was tried: a hold fix on these
-released paths would add cells to released nets, which the ECO does not
-do, and a route that keeps the register file's clock leaves apart from the
-new nets was not found within this record.
+buffers and an AO222 to ``rbm[75]``, 47.9 ps. The worst hold paths are now
+scan paths in the backward branch-metric unit and the LLR unit
+(``bm[240]``, ``tag_q[7]`` and ``bm[148]``'s scan inputs at SS, TT and FF).
+The tile's mean clock arrival at SS, from which its port budgets count,
+moved from 257.3 ps before the swap to 257.2 ps.
 
 Sign-off of the top
 -------------------
@@ -267,3 +317,13 @@ tiles' power is taken from the tile's own sign-off run, whose bench now
 runs the 2.0 vectors; that run read 10.41 mW against 10.95 mW, and the
 top's power and drop follow it. This was not traced further. Hold, skew
 and slew at the top equal those of 1.1 to the report's last digit.
+
+These runs read the tile before its clock leaves were swapped. With the
+swapped tile reading SIGNOFF PASS, the top's configuration ran again with
+``--record`` on every check but DRC and the mutants, which the swap does
+not reach (the top's GDS merged again, the RTL unchanged): all 27 checks
+that ran passed, the check of levels among them, and the goals passed 22
+of 23, the 23rd being DRC's figure, which this run did not measure
+(``SIGNOFF FAIL`` for that alone, as a partial run reads a goal without its
+figure). No recorded figure moved but the power, by 0.002 mW. The whole
+run is the release run's (``runs/release.rst``).

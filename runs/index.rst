@@ -313,6 +313,26 @@ did not keep.
      - 0
      - 2,037.6
      - eco_tile
+   * - functional ECO of release 2.0 with two clock-leaf drivers given their SLVT twin (working checkout after commit 9789e3c)
+     - tile
+     - GDS, whole sign-off (PASS), views
+     - +47.9
+     - 0
+     - +5.8 ps at FF
+     - 0
+     - 0
+     - 4,069.2
+     - eco_tile
+   * - top of release 1.1 with that tile (working checkout after commit 9789e3c)
+     - top
+     - GDS merged again, sign-off without DRC and mutants (levels pass)
+     - +101.6
+     - 0
+     - +10.0 ps at FF
+     - 0
+     - n/r
+     - 2,037.6
+     - eco_tile
 
 Other records: ``bench`` (bench and workload figures), ``mutants`` (mutant
 results and survivors), ``coverage`` (line and branch coverage),

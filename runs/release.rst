@@ -29,11 +29,15 @@ commits of this release's records: the 1.1 ECO, rebuilt with the final
 step that the tile's ECO shares, equalled its record bit for bit; the
 tile's ECO ran through GDS and views, with its abstract equal to the
 released one; ``signoff --record`` read SIGNOFF OPEN on ``snook_tile_v2``
-on seven goals in ``signoff/pending`` (hold and clock slew a little worse
-than 1.1's), so ``snook_sod_v2`` read SIGNOFF OPEN on its check of levels
-alone, with 29 checks passing; scan shift,
-four-state simulation, the 9 tile and 32 top target rows, the pin order,
-both bench checks and the error-rate check passed.
+on seven goals (hold and clock slew a little worse than 1.1's), so
+``snook_sod_v2`` read SIGNOFF OPEN on its check of levels alone, with 29
+checks passing. The ECO's last step now gives two clock-leaf drivers their
+SLVT twin (``runs/eco_tile.rst``, Clock leaves), after which
+``snook_tile_v2`` read SIGNOFF PASS with ``--record`` and ``snook_sod_v2``
+passed every check that ran with ``--record`` (all but DRC and the mutants,
+which the swap does not reach). Scan shift, four-state simulation, the 9
+tile and 32 top target rows, the pin order, both bench checks and the
+error-rate check passed before the swap.
 
 The phases expected from the runs of 1.1 and of this ECO, at the pinned
 thread counts: tile flow 35 min; then the tile's ECO (about 35 min with its

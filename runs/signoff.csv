@@ -53,7 +53,7 @@ snook_sod_v2,hold_slack_ns,0.009965
 snook_sod_v2,latency_margin_cycles,12
 snook_sod_v2,max_delays_ns,1.111
 snook_sod_v2,period_ns,1.111
-snook_sod_v2,power_mw,173.637
+snook_sod_v2,power_mw,173.639
 snook_sod_v2,setup_slack_ns,0.101595
 snook_sod_v2,synth_cells,4400
 snook_sod_v2,throughput_shortfall,0
@@ -78,9 +78,9 @@ snook_tile_v2,core_area_um2,6948.01
 snook_tile_v2,die_area_um2,7315.66
 snook_tile_v2,excepted_endpoints,0
 snook_tile_v2,exceptions,4
-snook_tile_v2,hold_slack_ns,0.004046
+snook_tile_v2,hold_slack_ns,0.005802
 snook_tile_v2,period_ns,1.111
-snook_tile_v2,power_mw,10.4071
+snook_tile_v2,power_mw,10.4072
 snook_tile_v2,setup_slack_ns,0.04787
 snook_tile_v2,synth_cells,25336
 snook_tile_v2,timed_endpoints,18978

@@ -70,6 +70,12 @@ load_ff = 10
 [frozen]
 start = "build/flow/results/asap7/snook_tile/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+# Two leaf drivers of the register file's clock take their SLVT twin after
+# the route, in their place and with their sinks (eco/tile/clock_leaves.tcl):
+# nets routed again beside their leaves raised the edge at their far sinks
+# above the released tile's worst, and made one scan path's hold the worst.
+except = ["clkbuf_1_0__f_u_regfile.g_entry[20].entry_clk", "clkbuf_1_0__f_u_regfile.g_entry[22].entry_clk_split0"]
+reason = "leaf drivers given their SLVT twin, same footprint, place and sinks, for the clock edge and hold lost to coupling from the ECO's route (runs/eco_tile.rst)"
 
 # no figure worse than release 1.1
 # The bounds are the figures of the released tile's sign-off, rounded to

@@ -69,7 +69,7 @@ $(ECO_TILE_STAMPS)/eco.sha256: $(ECO_TILE_DIR)/start.odb FORCE
 ECO_TILE_ROUTE_CORES := 6
 
 $(ECO_TILE_DIR)/6_final.odb: $(ECO_TILE_STAMPS)/eco.sha256
-	rm -f $(ECO_TILE_DIR)/6_final.* $(ECO_TILE_DIR)/eco_*
+	rm -rf $(ECO_TILE_DIR)/6_final.* $(ECO_TILE_DIR)/eco_* $(ECO_TILE_DIR)/routed
 	$(call eco_tile_orfs) run RUN_SCRIPT=$(CURDIR)/eco/tile/survivor_select.tcl RUN_LOG_NAME_STEM=eco_1_select \
 		ECO_START=start ECO_START_SPEF=$(ECO_TILE_WORK)/start.spef $(ECO_TILE_SETTINGS)
 	cp $(ECO_TILE_DIR)/eco_placed.def $(ECO_TILE_DIR)/eco_fixed.def
@@ -86,12 +86,53 @@ eco-tile-place: $(ECO_TILE_STAMPS)/eco.sha256
 	$(call eco_tile_orfs) run RUN_SCRIPT=$(CURDIR)/eco/tile/survivor_select.tcl RUN_LOG_NAME_STEM=eco_1_select \
 		ECO_START=start ECO_START_SPEF=$(ECO_TILE_WORK)/start.spef $(ECO_TILE_SETTINGS)
 
+# clock leaves
+# The leaf drivers whose sinks read a clock edge above the released tile's
+# worst at TT, or clock a hold endpoint below the released tile's worst slack
+# at a corner, take their SLVT twin (eco/tile/clock_leaves.tcl). The bounds
+# are the released tile's figures at its sign-off in release 1.1: hold 25.6,
+# 12.5 and 4.7 ps at SS, TT and FF in both modes, and a clock edge of
+# 49.2 ps at TT. They are measured in the functional mode; the tile's sign-off
+# times the shift mode (eco/tile/clock_leaves.sh). The routed ECO is kept in routed/, and this step always
+# starts from it, so that it runs again on the same database.
+ECO_TILE_LEAVES_SETTINGS := LEAVES_HOLD_PS_slow=25.6 LEAVES_HOLD_PS_typical=12.5 LEAVES_HOLD_PS_fast=4.7 \
+	LEAVES_SLEW_PS=49.2
+ECO_TILE_ROUTED := 6_final.odb 6_final.def 6_final.v 6_final.spef
+
+$(ECO_TILE_STAMPS)/leaves.sha256: $(ECO_TILE_DIR)/6_final.odb FORCE
+	@$(call flow_stamp,$(ECO_TILE_STAMPS)/eco.sha256 eco/tile/clock_leaves.tcl eco/tile/clock_leaves.sh \
+		constraints/snook_tile_func.sdc,$(ECO_TILE_LEAVES_SETTINGS))
+
+eco_tile_leaves = $(ECO_TILE_LEAVES_SETTINGS) LEAVES_ODB=$(ECO_TILE_WORK)/6_final.odb LEAVES_SPEF=$(ECO_TILE_WORK)/6_final.spef \
+	LEAVES_LIBS_slow='$(call views_kit_libs,slow)' LEAVES_LIBS_typical='$(call views_kit_libs,typical)' \
+	LEAVES_LIBS_fast='$(call views_kit_libs,fast)' $(3) bash eco/tile/clock_leaves.sh $(1) $(ECO_TILE_WORK)/leaves/$(2)
+
+$(ECO_TILE_DIR)/clock_leaves.txt: $(ECO_TILE_STAMPS)/leaves.sha256
+	rm -f $@
+	if [ -d $(ECO_TILE_DIR)/routed ]; then \
+	  cd $(ECO_TILE_DIR)/routed && cp $(ECO_TILE_ROUTED) ..; \
+	else \
+	  mkdir -p $(ECO_TILE_DIR)/routed.new && cd $(ECO_TILE_DIR) && cp $(ECO_TILE_ROUTED) routed.new && mv routed.new routed; \
+	fi
+	$(call eco_tile_leaves,find,found)
+	$(call eco_tile_orfs) run RUN_SCRIPT=$(CURDIR)/eco/tile/clock_leaves.tcl RUN_LOG_NAME_STEM=eco_4_leaves \
+		LEAVES_STEP=swap LEAVES_LISTS="$$(ls $(ECO_TILE_WORK)/leaves/found/*.txt)"
+	$(call eco_tile_leaves,check,after)
+	mv $(ECO_TILE_DIR)/clock_leaves.txt.new $@
+
+.PHONY: eco-tile-leaves-bad
+# The check after the swap must fail where a sink stays beyond its bound:
+# here with bounds that the released tile itself misses.
+eco-tile-leaves-bad: $(ECO_TILE_DIR)/clock_leaves.txt
+	! $(call eco_tile_leaves,check,bad,LEAVES_HOLD_PS_fast=400)
+	@echo "clock leaves: the check failed on bounds beyond reach, as it must"
+
 # GDS and views of the ECO's tile
 # The flow's own steps merge the ECO's DEF with the kit's layouts. Their
 # layer map names the LEF files relative to the DEF's folder, so it is
 # written again for this one. The views come one corner a session, with the
 # released tile's input edge.
-$(ECO_TILE_DIR)/6_final.gds: $(ECO_TILE_DIR)/6_final.odb
+$(ECO_TILE_DIR)/6_final.gds: $(ECO_TILE_DIR)/clock_leaves.txt
 	$(call eco_tile_orfs) OBJECTS_DIR=$(ECO_TILE_WORK)/objects do-klayout_tech do-klayout do-gds-merged \
 		GDS_MERGED_FILE=$(ECO_TILE_WORK)/6_final.gds
 	if grep -E 'Invalid via name|Macro not found' $(ECO_TILE_WORK)/logs/6_1_merge.log; then rm -f $@; exit 1; fi
@@ -100,7 +141,7 @@ eco_tile_abstract = $(call flow_orfs,snook_tile) RESULTS_DIR=$(ECO_TILE_WORK) LO
 	run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl RUN_LOG_NAME_STEM=6_8_abstract_$(1) ABSTRACT_CORNER=$(1) \
 	ABSTRACT_SOURCE=6_final ABSTRACT_INPUT_EDGE=256
 
-$(ECO_TILE_DIR)/snook_tile.lef: $(ECO_TILE_DIR)/6_final.odb flow/abstract.tcl
+$(ECO_TILE_DIR)/snook_tile.lef: $(ECO_TILE_DIR)/clock_leaves.txt flow/abstract.tcl
 	$(call eco_tile_abstract,slow)
 	$(call eco_tile_abstract,fast)
 	$(call eco_tile_abstract,typical)

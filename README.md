@@ -21,8 +21,8 @@ model is `model/snook_model.py`.
 
 ## Status
 
-Release 2.0 is in the working tree and not released: its clean release
-run has not been made, and it is not signed off. It changes the backward
+Release 2.0 is in the working tree and not released yet: its clean
+release run is the next step (`runs/release.rst`). It changes the backward
 survivor rule (plan, Backward survivor in release 2.0), which removes the
 error floor at zero noise at taps of +/-3 (0.219% and 0.271% in 1.x, 0.000%
 in 2.0) and lowers it at larger taps, by a functional ECO on the released
@@ -30,24 +30,24 @@ routed tile (`make eco-tile`, `eco/tile/`, `runs/eco_tile.rst`). The RTL
 change is a patch that make applies to a copy of `rtl/`; the model computes
 both rules. The ECO adds 268 SLVT cells in fill (192 AO222 and 32 AO21 at
 the backward branch-metric registers' inputs, decoders and buffers), moves
-no released cell, and routes 5,296 nets again; the tile's abstract equals
-the released one, so the top of release 1.1 serves unchanged with the new
-tile's GDS and views. On `signoff/snook_tile_v2.toml` the tile reads
-SIGNOFF OPEN: equivalence with the patched RTL, `[frozen]`, DRC, bench,
-coverage and mutants pass, setup is +47.9 ps at SS on the new path, but
-hold is 0.6 to 0.8 ps and the clock slew 0.9 ps worse than in 1.1, against
-the goal that no 1.1 figure gets worse (`signoff/pending`). The top's
-configuration `signoff/snook_sod_v2.toml` (the top of release 1.1 with the
-new tile, `[frozen]` against the 1.1 ECO's top with every item kept) is
-therefore open on its check of levels (SIGNOFF OPEN, 29 checks passed,
-with `--record`); every other check passed, and no
-1.1 figure of the top got worse (setup +101.6 ps at SS, hold +24.2 / +15.8
-/ +10.0 ps, port skew 41.3 ps, drop 1.25%). The error-rate targets, scan
-shift, four-state simulation, all 9 tile and 32 top target rows, the pin
-order and flat timing (setup +47.9 ps at SS and hold +4.0 ps at FF, both
-inside a tile) passed on 2.0 in the working checkout (`runs/eco_tile.rst`,
-`runs/release.rst`). The figures in the table below are still those of
-release 1.1 unless a row names 2.0.
+no released cell, routes 5,296 nets again, and then gives the two
+register-file clock-leaf drivers whose far sinks the new wiring slowed
+their SLVT twins; the tile's abstract equals the released one, so the top
+of release 1.1 serves unchanged with the new tile's GDS and views. In the
+working checkout, `signoff/snook_tile_v2.toml` reads SIGNOFF PASS with
+`--record` (28 checks: equivalence with the patched RTL, `[frozen]` with
+the two drivers listed, DRC, bench, coverage, mutants, and every goal that
+no 1.1 figure may get worse: setup +47.9 ps at SS on the new path, hold
++30.9 / +16.3 / +5.8 ps against 1.1's +25.6 / +12.5 / +4.7, clock slew
+48.1 ps against 49.2). The top's configuration `signoff/snook_sod_v2.toml`
+(the top of release 1.1 with the new tile, `[frozen]` against the 1.1 ECO's
+top with every item kept) passed every check that ran with `--record` on
+that tile, levels included; DRC and the mutants were left to the release
+run, and an earlier whole run on the tile before its swap passed DRC and
+every check but levels. The error-rate targets, scan shift, four-state
+simulation, all 9 tile and 32 top target rows, the pin order and flat
+timing passed on 2.0 before the swap (`runs/eco_tile.rst`). The figures in
+the table below are still those of release 1.1 unless a row names 2.0.
 
 Release 1.1 is commit 37e5508 (tag v1.1). It is release 1.0 with an ECO
 on the released top (`make eco`, `eco/`, `runs/eco.rst`) that closes the
@@ -214,6 +214,7 @@ Other targets:
 | `make layout-picture` | the routed top's picture in `runs/route/`, without the mesh |
 | `make eco-tile-src`, `make eco-tile-synth` | the patched copies of `rtl/` and `tb/` for release 2.0, and their synthesis |
 | `make eco-tile` | the functional ECO of release 2.0 on a copy of the released routed tile, with its GDS and views, into `build/eco/snook_tile` |
+| `make eco-tile-leaves-bad` | the ECO's clock-leaf check on bounds that the tile cannot meet, which must fail |
 | `make eco-top-v2` | the top of release 1.1 with the new tile's GDS, into `build/eco/snook_sod_v2` |
 | `make signoff-tile-v2`, `make signoff-top-v2` | `signoff run` on the 2.0 configurations |
 | `make error-rates`, `make error-rates-check`, `make error-rates-bad` | the error-rate table of both rules, the 2.0 targets, and the targets judged on the 1.x rule, which must fail |
