@@ -322,8 +322,8 @@ released one, so the top's database of release 1.1 is used unchanged, with
 the new tile's GDS merged again and the new tile's timing views. A chip
 that holds release 1.1 takes release 2.0 by the new GDS and views; the
 ports, the floorplan, the pin order and the clock entry are those of 1.1.
-The tile's own clock arrival moved by 1.1 ps at SS, and the top's timing
-tables above come from the views of release 2.0.
+The tile's own clock arrival moved by 1.0 ps at SS (256.2 to 257.2 ps),
+and the top's timing tables above come from the views of release 2.0.
 
 The hand-off views of the top of release 1.1 come from the ECO of release
 1.1 on the routed top of release 1.0 (``runs/eco.rst``). It gives the 83 tile inputs

@@ -7,9 +7,16 @@ LOGS=build/ci
 rm -rf "$LOGS"
 mkdir -p "$LOGS"
 
+# The flow lane sets CI's time (about 18 minutes alone, a chain of tile
+# synthesis, placement and abstract, then the top's floorplan, grid and
+# placement); the other lanes run niced, so that they take the cores that it
+# leaves.
 lane() {
   local name=$1
   shift
+  if [ "$name" != flow ]; then
+    set -- nice -n 10 "$@"
+  fi
   if "$@" > "$LOGS/$name.log" 2>&1; then
     echo pass > "$LOGS/$name.status"
   else
