@@ -325,5 +325,16 @@ not reach (the top's GDS merged again, the RTL unchanged): all 27 checks
 that ran passed, the check of levels among them, and the goals passed 22
 of 23, the 23rd being DRC's figure, which this run did not measure
 (``SIGNOFF FAIL`` for that alone, as a partial run reads a goal without its
-figure). No recorded figure moved but the power, by 0.002 mW. The whole
-run is the release run's (``runs/release.rst``).
+figure). No recorded figure moved but the power, by 0.002 mW. A whole run
+with ``--record`` then read SIGNOFF PASS in the working checkout: 30 checks
+passed, ``[frozen]`` 9 of 9, the goals 23 of 23, levels, DRC (0, in
+4,198 s beside other runs) and the mutants (30/30, 17/20), with the
+figures of the table above.
+
+.. code-block:: text
+
+   PASS  frozen       9 of 9 items passed, 48 s
+   PASS  drc          3 of 3 items passed, 4198 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        23 of 23 items passed, 0 s
+   SIGNOFF PASS snook_sod_v2: 30 passed; not applicable: antenna, rebuilt, faults, record

@@ -325,12 +325,12 @@ did not keep.
      - eco_tile
    * - top of release 1.1 with that tile (working checkout after commit 9789e3c)
      - top
-     - GDS merged again, sign-off without DRC and mutants (levels pass)
+     - GDS merged again, whole sign-off (PASS)
      - +101.6
      - 0
      - +10.0 ps at FF
      - 0
-     - n/r
+     - 0
      - 2,037.6
      - eco_tile
 
