@@ -462,3 +462,10 @@ the tile's own sign-off. The boundary rows keep the bounds, with the worst
 shortfall of flat against view 26.7 ps at SS and 13.6 ps at FF, on
 setup into the tiles (26.6 and 13.6 ps in 1.1); the top's own paths agree
 with the view run within 0.003 ps.
+
+With the ECO's clock-leaf step (``runs/eco_tile.rst``, Clock leaves), the
+same check passed again in the working checkout after commit 9789e3c: setup
++47.9 ps at SS on the same path, and hold +5.8 ps at FF inside a tile, on
+the scan path from ``u_bwd_bmu/bm[175]`` to ``bm[148]``, as in the tile's
+own sign-off (flat equals the tile alone at both corners). The boundary
+rows and their shortfalls are unchanged (26.7 and 13.6 ps).

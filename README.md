@@ -45,7 +45,9 @@ top with every item kept) reads SIGNOFF PASS with `--record` on that
 tile (30 checks, levels, DRC and the goals that no 1.1 figure may get worse
 among them). The error-rate targets, scan shift, four-state
 simulation, all 9 tile and 32 top target rows, the pin order and flat
-timing passed on 2.0 before the swap (`runs/eco_tile.rst`). The figures in
+timing (setup +47.9 ps at SS, hold +5.8 ps at FF, both inside a tile) pass
+on 2.0 with the swap in the working checkout (`runs/eco_tile.rst`,
+`runs/flat_timing.rst`). The figures in
 the table below are still those of release 1.1 unless a row names 2.0.
 
 Release 1.1 is commit 37e5508 (tag v1.1). It is release 1.0 with an ECO
