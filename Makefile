@@ -156,7 +156,9 @@ signoff-last: signoff-top-v2 views $(SIGNOFF_OWN)
 
 # The tile's ECO and sign-off in the background read only the released
 # tile's results, which the first step has made, so that no two makes check
-# one stage.
+# one stage. The top of release 2.0 is merged before the last phase, whose
+# own checks read its database without naming it as a prerequisite (a
+# check fails on a missing input).
 signoff:
 	$(MAKE) tile-final
 	@mkdir -p build/release
@@ -164,6 +166,7 @@ signoff:
 	$(MAKE) eco-released-check; status=$$?; \
 	if ! wait $$tile; then tail -n 30 build/release/signoff_tile_v2.log; echo "signoff: the tile's ECO or sign-off failed"; status=1; fi; \
 	grep -h '^SIGNOFF' build/release/signoff_tile_v2.log; exit $$status
+	$(MAKE) eco-top-v2
 	$(MAKE) -j $(SIGNOFF_PARALLEL) signoff-last
 
 ci:
