@@ -4,49 +4,165 @@ Releases
 Release 2.0
 -----------
 
-Release 2.0 is release 1.1 with the backward survivor rule of the plan's
-release 2.0 section, made by a functional ECO in the tile
-(``runs/eco_tile.rst``). It is not released yet: its clean release run has
-not been made, and the tag ``v2.0`` does not exist.
-
-Its ``make signoff`` rebuilds both levels with the flow of release 1.0,
-checks the rebuilt tile (``eco/tile/released_tile.sha256``), the rebuilt
-top of release 1.0 (``eco/released_top.sha256``) and the 1.1 ECO's top
+Release 2.0 is commit abf4192 (tag ``v2.0``): release 1.1 with the
+backward survivor rule of the plan's release 2.0 section, made by a
+functional ECO in the tile (``runs/eco_tile.rst``). Its ``make signoff``
+rebuilds both levels with the flow of release 1.0, checks the rebuilt tile
+(``eco/tile/released_tile.sha256``), the rebuilt top of release 1.0
+(``eco/released_top.sha256``) and the 1.1 ECO's top
 (``eco/released_eco.sha256``) against their recorded sums, applies the
 tile's ECO, and signs off two configurations: ``snook_tile_v2`` and
-``snook_sod_v2``. The configurations of releases 1.0 and 1.1 (``snook_tile``,
-``snook_sod``, ``snook_sod_eco``) are checked by those sums only. The tile's
-ECO, the resynthesis of the patched RTL and the tile's sign-off run beside
-the top's flow and ECO; the top's sign-off runs beside the views and the
-project's own checks on release 2.0: the target rows of both levels, flat
-timing against the new tile's views, scan shift, four-state simulation, the
-south-edge pin order, the generated tables, the 2.0 bench against the
-released RTL and against the hand-made mutants of the new lines, and the
-error-rate targets.
+``snook_sod_v2``. The configurations of releases 1.0 and 1.1
+(``snook_tile``, ``snook_sod``, ``snook_sod_eco``) are checked by those
+sums only. The tile's ECO, the resynthesis of the patched RTL and the
+tile's sign-off run beside the top's flow and ECO; the 2.0 top is merged;
+then the top's sign-off runs beside the views and the project's own checks
+on release 2.0: the target rows of both levels, flat timing against the new
+tile's views, scan shift, four-state simulation, the south-edge pin order,
+the generated tables, the 2.0 bench against the released RTL and against
+the hand-made mutants of the new lines, and the error-rate targets.
 
-In the working checkout, the parts of that run were made one by one on the
-commits of this release's records: the 1.1 ECO, rebuilt with the final
-step that the tile's ECO shares, equalled its record bit for bit; the
-tile's ECO ran through GDS and views, with its abstract equal to the
-released one; ``signoff --record`` read SIGNOFF OPEN on ``snook_tile_v2``
-on seven goals (hold and clock slew a little worse than 1.1's), so
-``snook_sod_v2`` read SIGNOFF OPEN on its check of levels alone, with 29
-checks passing. The ECO's last step now gives two clock-leaf drivers their
-SLVT twin (``runs/eco_tile.rst``, Clock leaves), after which
-``snook_tile_v2`` read SIGNOFF PASS with ``--record`` and ``snook_sod_v2``
-passed every check that ran with ``--record`` (all but DRC and the mutants,
-which the swap does not reach). Scan shift, four-state simulation, the 9
-tile and 32 top target rows, the pin order, both bench checks and the
-error-rate check passed before the swap.
+The release run
+~~~~~~~~~~~~~~~
 
-The phases expected from the runs of 1.1 and of this ECO, at the pinned
-thread counts: tile flow 35 min; then the tile's ECO (about 35 min with its
-GDS and views) and sign-off (12 min) beside the top's flow (89 min) and the
-1.1 ECO (23 min); the top's GDS merged again with the new tile (13 min);
-then the top's sign-off (about 60 min, most of it DRC) beside the views and
-the own checks. That is about 3 h 50 min, and about 9 h 30 min on a host
-2.5 times slower, which a second session finishes, since ``make signoff``
-resumes by stage.
+The release run cloned commit f5c73c6 into an empty folder outside the
+working tree, with no ``build/`` link, and ran ``make signoff`` there from
+07:29:00 UTC on 27 December 2026, at the flow's pinned thread counts. Every
+part passed up to the last phase, which failed at 10:42:09 (3 h 13 min):
+the target rows, which read the merged 2.0 top's database without naming it
+as a prerequisite, ran beside the top's sign-off before make had merged
+that top, and failed on the missing input. Commit abf4192 makes
+``make signoff`` merge the top before the last phase; it and the commits
+between change only records, notes, CI's lane script and that recipe. The
+same folder was brought to abf4192 (``git pull --ff-only``, the checkout
+clean) and ``make signoff`` ran again from 10:56:08 to 12:42:51: make found
+every stage of both levels and both ECOs current by their stamps and ran
+none again, checked the sums again, ran the tile's sign-off again, merged
+the top, and ran the last phase through to the end (exit 0). This is not
+the one uninterrupted run from a clean checkout that a release run is
+meant to be: it is that run's stages, made in one folder, with the last
+phase made again on the corrected recipe.
+
+.. list-table::
+   :header-rows: 1
+
+   * - phase
+     - wall time
+     - result
+   * - tile flow to GDS
+     - 43 min 20 s
+     - ``6_final.odb``, DEF, netlist and constraints equal to release 1.1's
+       (``sha256sum -c eco/tile/released_tile.sha256``)
+   * - tile's ECO through GDS and views, the patched RTL's synthesis and
+       the tile's sign-off, beside the top's flow
+     - 29 min 5 s (08:12:20 to 08:41:25; the ECO's route: pin access
+       92.5 s, detailed route 592.9 s)
+     - database, DEF and netlist equal to the working checkout's, bit for
+       bit, and the SPEF but for its date line; the same two leaf drivers
+       swapped; abstract equal to the released one; SIGNOFF PASS, 28 checks
+   * - top flow to GDS, with the released tile's abstract
+     - 1 h 55 min (08:13:52 to 10:08:23)
+     - equal to release 1.0's (``sha256sum -c eco/released_top.sha256``)
+   * - 1.1 ECO (``make eco``)
+     - 32 min 36 s (detailed route 29 min 36 s, beside CI)
+     - equal to its record (``sha256sum -c eco/released_eco.sha256``)
+   * - first last phase
+     - under 1 min
+     - failed: target rows of the top on a missing database
+   * - second run: sums, the tile's sign-off again, the 2.0 top merged
+     - 14 min 35 s
+     - SIGNOFF PASS on the tile, 28 checks
+   * - the top's sign-off, with views, scan shift, four-state simulation,
+       target rows, pin order, generated tables, flat timing, bench and
+       error-rate checks beside it
+     - 1 h 32 min (11:10:43 to 12:42:51; DRC 5,046 s beside the ``--release`` run's)
+     - SIGNOFF PASS, 30 checks; every own check passes
+
+The first run's phases shared the machine with the working checkout's
+sign-off of the 2.0 top and its own checks (niced) until about 09:00, and
+with a CI run from 10:35 to 11:04; its flow phases took longer than in the
+release run of 1.1 (tile 43 min against 35, top 115 against 89 min).
+
+.. code-block:: text
+
+   SIGNOFF PASS snook_tile_v2: 28 passed; not applicable: lock, macros, antenna, rebuilt, levels, faults
+   TARGETS TILE PASS: 9 rows
+   TARGETS TOP PASS: 32 rows
+   SCAN SHIFT PASS: 3 chains, 3190 shift cycles, longest 1563 flops
+   SCAN SHIFT PASS: 51 chains, 3190 shift cycles, longest 1563 flops
+   FOUR STATE PASS: outputs checked at 297 core_clk cycles
+   FOUR STATE PASS: outputs checked at 401 core_clk and 42 cfg_clk cycles
+   PIN ORDER PASS: 539 south pins in the specified order, x from 11.916 to 380.940 um; 151 pins on the north edge
+   doc/integration_timing.generated.rst: as generated
+   doc/integration_pins.generated.rst: as generated
+   FLAT TIMING PASS
+   RELEASED BENCH PASS: the 2.0 bench rejects the RTL of designs/snook_tile.json on LLRs alone
+   MUTANT BENCH PASS: the 2.0 bench rejects all 5 mutations on LLRs alone
+   ERROR RATES PASS for rule 2.0
+   PASS  frozen       9 of 9 items passed, 62 s
+   PASS  drc          3 of 3 items passed, 5046 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        23 of 23 items passed, 0 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS snook_sod_v2: 30 passed; not applicable: lock, antenna, rebuilt, faults
+
+The lock check reads N/A in that folder, since it has no locked copy beside
+it; the working checkout passes it. The checkout was still clean after the
+run (``git describe --dirty`` read ``v1.1-19-gabf4192``). The main figures
+equal those of the working checkout's sign-off, every figure of both reports
+(``runs/eco_tile.rst``):
+on the tile, setup +47.9 / +321.4 / +460.1 ps and hold +30.9 / +16.3 /
++5.8 ps at SS / TT / FF, port skew 8.1 ps, clock slew 48.1 ps at TT, drop
+0.24%, 25,934 cells, 4,069.2 um2, 10.41 mW, mutants 29/30 and 19/20; at
+the top, setup +101.6 / +265.4 / +341.5 ps and hold +24.2 / +15.8 /
++10.0 ps, port skew 41.3 ps, clock slew 45.4 ps, drop 1.25%, 173.6 mW,
+mutants 30/30 and 17/20. The generated tables of the integration notes are
+this run's, labelled with its commit.
+
+Release bars
+~~~~~~~~~~~~
+
+``signoff run --release`` then ran in the same folder, each with its own
+``--out``: on ``snook_tile_v2`` from 08:42:40 to 08:54:30, on commit
+f5c73c6's databases, and on ``snook_sod_v2`` from 11:12:13 to 12:37:09,
+at abf4192, beside the last phase. Both passed, with nothing open:
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed, 76 s
+   PASS  goals        13 of 13 items passed, 0 s
+   PASS  record       15 of 15 items passed, 0 s
+   SIGNOFF PASS snook_tile_v2: 28 passed; not applicable: lock, macros, antenna, rebuilt, levels, faults
+   PASS  frozen       9 of 9 items passed, 58 s
+   PASS  drc          3 of 3 items passed, 5091 s
+   PASS  goals        23 of 23 items passed, 0 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS snook_sod_v2: 30 passed; not applicable: lock, antenna, rebuilt, faults
+
+The tag ``v2.0`` is local and annotated, on commit abf4192; the records of
+the run are in the commit after it.
+
+CI and what was not run
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make ci`` through ``.ci/run`` passed on a clean clone of commit 0b63b08
+with an empty HOME, from 10:35:35 to 11:04:07 (7 passed, 0 failed,
+28 min 32 s), beside the release run's 1.1 ECO route and the tile's
+sign-off. Its lanes run ``--only lock,design,bench,mutants,coverage`` on
+``snook_tile_v2`` and ``--only lock,design,bench,coverage`` on
+``snook_sod_v2`` (the top's mutants only in the release run), beside the
+1.x function lanes, the model and the flow lane. The flow lane set the time
+(tile placement from 10:35 to 10:46, the top's grid 7 min, the top's
+placement to 11:03); the other lanes ended by 10:54. CI misses its aim of
+about 20 minutes on this shared machine; the flow lane alone took about 18
+minutes in an earlier record. The lanes other than the flow lane run niced
+(commit 4b4c02f, in that clone).
+The commits after 0b63b08 change the make recipe of the release run and
+the records only, so CI was not run again on them.
+
+The release run did not run ``make mutant-proofs`` or ``make checks-bad``,
+and ``make eco-tile-leaves-bad`` ran in the working checkout only, where it
+failed as it must.
 
 Release 1.1
 -----------

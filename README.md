@@ -21,8 +21,7 @@ model is `model/snook_model.py`.
 
 ## Status
 
-Release 2.0 is in the working tree and not released yet: its clean
-release run is the next step (`runs/release.rst`). It changes the backward
+Release 2.0 is commit abf4192 (tag v2.0). It changes the backward
 survivor rule (plan, Backward survivor in release 2.0), which removes the
 error floor at zero noise at taps of +/-3 (0.219% and 0.271% in 1.x, 0.000%
 in 2.0) and lowers it at larger taps, by a functional ECO on the released
@@ -33,22 +32,26 @@ the backward branch-metric registers' inputs, decoders and buffers), moves
 no released cell, routes 5,296 nets again, and then gives the two
 register-file clock-leaf drivers whose far sinks the new wiring slowed
 their SLVT twins; the tile's abstract equals the released one, so the top
-of release 1.1 serves unchanged with the new tile's GDS and views. In the
-working checkout, `signoff/snook_tile_v2.toml` reads SIGNOFF PASS with
-`--record` (28 checks: equivalence with the patched RTL, `[frozen]` with
-the two drivers listed, DRC, bench, coverage, mutants, and every goal that
-no 1.1 figure may get worse: setup +47.9 ps at SS on the new path, hold
-+30.9 / +16.3 / +5.8 ps against 1.1's +25.6 / +12.5 / +4.7, clock slew
-48.1 ps against 49.2). The top's configuration `signoff/snook_sod_v2.toml`
-(the top of release 1.1 with the new tile, `[frozen]` against the 1.1 ECO's
-top with every item kept) reads SIGNOFF PASS with `--record` on that
-tile (30 checks, levels, DRC and the goals that no 1.1 figure may get worse
-among them). The error-rate targets, scan shift, four-state
-simulation, all 9 tile and 32 top target rows, the pin order and flat
-timing (setup +47.9 ps at SS, hold +5.8 ps at FF, both inside a tile) pass
-on 2.0 with the swap in the working checkout (`runs/eco_tile.rst`,
-`runs/flat_timing.rst`). The figures in
-the table below are still those of release 1.1 unless a row names 2.0.
+of release 1.1 serves unchanged with the new tile's GDS and views. The
+release run (`runs/release.rst`) cloned commit f5c73c6 and ran
+`make signoff`; it failed in its last phase on an ordering fault of the
+recipe (a target row read the merged top before make had merged it), and
+after the fix (abf4192, records and that recipe only) `make signoff` ran
+again in the same folder and ended with every part passing (exit 0). It read SIGNOFF PASS on
+`snook_tile_v2` (28 checks: equivalence with the patched RTL, `[frozen]`
+against the released tile with the two drivers listed, DRC, bench,
+coverage, mutants, and every goal that no 1.1 figure may get worse: setup
++47.9 ps at SS on the new path, hold +30.9 / +16.3 / +5.8 ps against
+1.1's +25.6 / +12.5 / +4.7, clock slew 48.1 ps against 49.2) and
+SIGNOFF PASS (30 checks) on `snook_sod_v2` (the top of release 1.1 with the new tile,
+`[frozen]` against the 1.1 ECO's top with every item kept, goals that no
+1.1 figure may get worse). The error-rate targets, scan shift, four-state
+simulation, all 9 tile and 32 top target rows, the pin order, flat timing
+(setup +47.9 ps at SS, hold +5.8 ps at FF, both inside a tile) and both
+2.0 bench checks passed in the same run, and `signoff run --release`
+passes on both configurations. The tile's databases of that run equal the working
+checkout's bit for bit. The figures in the table below are still those of
+release 1.1 unless a row names 2.0.
 
 Release 1.1 is commit 37e5508 (tag v1.1). It is release 1.0 with an ECO
 on the released top (`make eco`, `eco/`, `runs/eco.rst`) that closes the
