@@ -84,13 +84,17 @@ early-top: $(TOP_RESULTS)/3_place.odb
 early: early-tile early-top
 
 # the flow lane of CI
+# The top is placed against views of the tile's global placement, so that
+# the tile's placement, its checks and its early sign-off run beside the
+# top's floorplan and placement; the tile's half logs to build/ci/flow-tile.log.
 ci-flow:
-	$(MAKE) tile-place
-	$(MAKE) floorplan-check-tile
-	$(MAKE) early-tile
-	$(MAKE) top-place TILE_VIEW_SOURCE=3_place
-	$(MAKE) floorplan-check-top TILE_VIEW_SOURCE=3_place
-	$(MAKE) early-top TILE_VIEW_SOURCE=3_place
+	$(MAKE) tile-abstract TILE_VIEW_SOURCE=3_3_view
+	@mkdir -p build/ci
+	{ $(MAKE) tile-place && $(MAKE) floorplan-check-tile && $(MAKE) early-tile; } > build/ci/flow-tile.log 2>&1 & tile=$$!; \
+	{ $(MAKE) top-place TILE_VIEW_SOURCE=3_3_view && $(MAKE) floorplan-check-top TILE_VIEW_SOURCE=3_3_view && \
+	  $(MAKE) early-top TILE_VIEW_SOURCE=3_3_view; }; status=$$?; \
+	if ! wait $$tile; then tail -n 30 build/ci/flow-tile.log; echo "ci-flow: the tile's placement or its checks failed"; status=1; fi; \
+	exit $$status
 
 # sign-off of every level from the routed layouts
 # Release 2.0 hands off the tile after its functional ECO and the top of

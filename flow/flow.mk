@@ -121,9 +121,22 @@ $(TILE_RESULTS)/6_final.gds: $(TILE_STAMPS)/final.sha256
 
 # tile views for the top, one corner a session
 # They come from the routed tile. CI places the top against views of the
-# placed tile instead (TILE_VIEW_SOURCE=3_place), which are estimates.
+# tile's global placement instead (TILE_VIEW_SOURCE=3_3_view), which are
+# estimates: the stage is copied, so that the tile's own placement runs again
+# beside the top's floorplan and placement without writing under the views'
+# session. TILE_VIEW_SOURCE=3_place takes the placed tile.
 TILE_VIEW_SOURCE ?= 6_final
-TILE_VIEW_INPUTS := $(if $(filter 6_final,$(TILE_VIEW_SOURCE)),$(TILE_RESULTS)/6_final.gds,$(TILE_REPORTS)/3_place_check.txt)
+TILE_VIEW_INPUTS := $(strip \
+	$(if $(filter 6_final,$(TILE_VIEW_SOURCE)),$(TILE_RESULTS)/6_final.gds, \
+	$(if $(filter 3_3_view,$(TILE_VIEW_SOURCE)),$(TILE_RESULTS)/3_3_view.odb, \
+	$(TILE_REPORTS)/3_place_check.txt)))
+
+$(TILE_STAMPS)/view_place.sha256: $(TILE_RESULTS)/2_floorplan.odb $(TILE_REPORTS)/2_floorplan_check.txt FORCE
+	@$(call flow_stamp,$< $(TILE_SETTINGS) $(FLOW_SCRIPTS))
+
+$(TILE_RESULTS)/3_3_view.odb: $(TILE_STAMPS)/view_place.sha256
+	$(call flow_orfs,snook_tile) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	cp $(TILE_RESULTS)/3_3_place_gp.odb $@
 
 # Every tile input comes through the top's repeaters, which bring it an edge
 # of at most 256 ps (plan, Clocking and resets).

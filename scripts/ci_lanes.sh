@@ -7,10 +7,11 @@ LOGS=build/ci
 rm -rf "$LOGS"
 mkdir -p "$LOGS"
 
-# The flow lane sets CI's time (about 18 minutes alone, a chain of tile
-# synthesis, placement and abstract, then the top's floorplan, grid and
-# placement); the other lanes run niced, so that they take the cores that it
-# leaves.
+# The flow lane and the top's function lane set CI's time. The flow lane is
+# a chain of the tile's synthesis, floorplan and global placement, its views,
+# then the top's floorplan, grid and placement, with the tile's own placement
+# and checks beside the top's half (Makefile, ci-flow). The other lanes run
+# niced, so that they take the cores that it leaves.
 lane() {
   local name=$1
   shift

@@ -94,9 +94,46 @@ foreach inst [$block getInsts] {
   }
 }
 
-proc overlaps {box keepout} {
+# The grid has several hundred thousand shapes and the keep-outs number in
+# the thousands, so each shape is tested only against the keep-outs that
+# share a bin of 5 um with it. The bins are a superset of the overlaps, and
+# the hits keep the keep-outs' order, so the edit is the same as a test of
+# every shape against every keep-out (the full test took 6.5 minutes).
+set bin [expr {round(5.0 * $micron)}]
+set bins [dict create]
+set index 0
+foreach keepout $keepouts {
   lassign $keepout x1 y1 x2 y2
-  expr {[$box xMax] > $x1 && [$box xMin] < $x2 && [$box yMax] > $y1 && [$box yMin] < $y2}
+  for {set bx [expr {$x1 / $bin}]} {$bx <= $x2 / $bin} {incr bx} {
+    for {set by [expr {$y1 / $bin}]} {$by <= $y2 / $bin} {incr by} {
+      dict lappend bins "$bx,$by" $index
+    }
+  }
+  incr index
+}
+
+proc keepout_hits {box} {
+  global bin bins keepouts
+  set bx1 [$box xMin]
+  set by1 [$box yMin]
+  set bx2 [$box xMax]
+  set by2 [$box yMax]
+  set candidates {}
+  for {set bx [expr {$bx1 / $bin}]} {$bx <= $bx2 / $bin} {incr bx} {
+    for {set by [expr {$by1 / $bin}]} {$by <= $by2 / $bin} {incr by} {
+      if {[dict exists $bins "$bx,$by"]} {
+        lappend candidates {*}[dict get $bins "$bx,$by"]
+      }
+    }
+  }
+  set hit {}
+  foreach index [lsort -integer -unique $candidates] {
+    lassign [lindex $keepouts $index] x1 y1 x2 y2
+    if {$bx2 > $x1 && $bx1 < $x2 && $by2 > $y1 && $by1 < $y2} {
+      lappend hit [lindex $keepouts $index]
+    }
+  }
+  return $hit
 }
 
 set trimmed 0
@@ -104,12 +141,7 @@ set removed_vias 0
 foreach net_name {VDD VSS} {
   foreach swire [[$block findNet $net_name] getSWires] {
     foreach box [$swire getWires] {
-      set hit {}
-      foreach keepout $keepouts {
-        if {[overlaps $box $keepout]} {
-          lappend hit $keepout
-        }
-      }
+      set hit [keepout_hits $box]
       if {![llength $hit]} {
         continue
       }
