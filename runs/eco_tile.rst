@@ -315,8 +315,56 @@ arrival at SS is 1.1 ps later (257.3 against 256.2 ps), so paths into the
 tiles, which set the worst setup at SS and TT, gain about 1.3 ps. The
 tiles' power is taken from the tile's own sign-off run, whose bench now
 runs the 2.0 vectors; that run read 10.41 mW against 10.95 mW, and the
-top's power and drop follow it. This was not traced further. Hold, skew
-and slew at the top equal those of 1.1 to the report's last digit.
+top's power and drop follow it. Hold, skew and slew at the top equal those
+of 1.1 to the report's last digit.
+
+The tile's power was traced from the per-instance table of the two tile
+runs in the working checkout (the recorded ``snook_tile`` run of release
+1.1 and the recorded ``snook_tile_v2`` run with the swapped leaves), summed
+by unit, in mW at TT:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - 1.x
+     - 2.0
+     - internal, switching
+   * - ``u_bwd_bmu``
+     - 2.668
+     - 2.422
+     - -0.130, -0.116
+   * - ``u_llr``
+     - 1.726
+     - 1.606
+     - -0.064, -0.057
+   * - ``u_fwd_bmu``
+     - 1.272
+     - 1.141
+     - -0.070, -0.061
+   * - ``u_fwd_acs``
+     - 1.262
+     - 1.176
+     - -0.037, -0.048
+   * - ``u_regfile``
+     - 1.076
+     - 1.030
+     - -0.042, -0.004
+   * - ``u_bwd_acs``
+     - 0.915
+     - 0.858
+     - -0.025, -0.032
+   * - tile level (clock tree, ports, ECO cells)
+     - 1.704
+     - 1.850
+     - +0.091, +0.051
+
+The ECO's 268 new cells take 0.162 mW (the new fill none), and the released cells at the tile level 0.016 mW less; leakage
+rose by 0.004 mW. Every unit of released logic reads less, the forward
+units too, which the ECO does not reach and whose netlist is unchanged:
+the fall comes from the activity of the bench run, which now plays the 2.0
+vectors (other windows, taps and samples), not from the change. The 1.x
+vectors on the 2.0 tile were not run through the power check.
 
 These runs read the tile before its clock leaves were swapped. With the
 swapped tile reading SIGNOFF PASS, the top's configuration ran again with

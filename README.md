@@ -186,10 +186,15 @@ lock,design,bench,mutants,coverage` on both levels and on the 2.0 tile,
 `make signoff`), `--only lock,design` on the 1.1 ECO's configuration, the tile flow through placement with its stage
 checks, the floorplan and scan check, and `signoff run --early` on both
 levels, in parallel lanes, and ends with a line `N passed, N failed`.
-A clean clone of commit 6dbff3a, with the 2.0 lanes, passed it with an
-empty HOME (7 passed, 0 failed, 26 min 18 s). The two 2.0 lanes end within
-about 3 minutes, and the flow lane sets the time, over the 20 minutes that
-CI aims at; release 1.1's CI took 20 min 29 s with the same flow lane.
+The flow lane places the top against views of the tile's global placement
+(`make ci-flow`), so that the tile's own placement, its checks and its
+early sign-off run beside the top's floorplan and placement, and the top
+grid's keep-out edit takes seconds (it took 5.5 minutes, with the same
+database). A clean clone of commit ec654ea passed CI with an empty HOME
+(7 passed, 0 failed, 21 min 25 s) while the release run of 2.0 used the
+same machine; the flow lane and the top's function lane, with its mutants,
+each took about 20 minutes of that. With the flow lane of the commit
+before, CI took 28 min 32 s beside a release run.
 
 Other targets:
 
