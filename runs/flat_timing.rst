@@ -447,7 +447,8 @@ The bad case was run from the lines of ``make -n targets-bad`` on their
 own, not through the whole target. A top register that the view run
 reaches only from a top register counts as a top path here, although the
 plan counts a top register that a tile also feeds as a path out of a tile,
-so the bound does not cover those endpoints.
+so the bound did not cover those endpoints until the change in "Top
+registers that a tile also feeds" below.
 
 Release 2.0
 -----------
@@ -469,3 +470,49 @@ same check passed again in the working checkout after commit 9789e3c: setup
 the scan path from ``u_bwd_bmu/bm[175]`` to ``bm[148]``, as in the tile's
 own sign-off (flat equals the tile alone at both corners). The boundary
 rows and their shortfalls are unchanged (26.7 and 13.6 ps).
+
+Top registers that a tile also feeds
+------------------------------------
+
+The plan counts a top register that a tile also feeds as a path out of a
+tile, and asks flat timing to agree with the top's timing with the views
+within 1 ps on the top's own paths. The check took an endpoint's group from
+the start of its worst path in the view run alone, so a top register whose
+worst path there starts at another top register counted as a top path, and
+the top's own group was reported but not judged. The check now puts every
+endpoint in the flat fan-out of a tile output (``get_fanout
+-endpoints_only`` from the tiles' output pins) in the group out of a tile,
+and fails where flat and view slack differ by more than 1 ps either way on
+the top's own paths.
+
+``make flat-timing FLAT_VIEW=build/signoff-slack/snook_sod_v2`` ran the
+new check in the working checkout on release 2.0 (the 2.0 tile in the 1.1
+ECO's top, the view run of ``signoff/snook_sod_v2.toml``), both modes at SS
+and FF, and passed. 18 setup and 13 hold endpoints moved from the top's
+group to the group out of a tile (496 endpoints in it, against 478 and
+483), such as ``u_dealer/credit_return[0]`` and ``u_merge/merge_valid[13]``;
+they agree with the view run within 0.003 ps, so no figure of the
+boundary rows moved: the worst shortfall stays 26.7 ps at SS and 13.6 ps
+at FF (setup into the tiles), out of the tiles 21.8 ps at SS and 11.1 ps
+at FF (hold), and the top's own paths agree within 0.003 ps at both
+corners.
+
+``make targets-bad`` gains a second view case: the view run copied with
+the slack of every row that neither starts nor ends at a tile pin raised
+by 100 ps (``tests/cases/flat_timing_view.py --rows top``). Flat timing of
+the functional mode at SS must then fail both on the top's own paths and
+on a path out of a tile, the second only through the new grouping, since
+no raised row starts at a tile. The bad cases now copy the 2.0 top's view
+run (``build/signoff/snook_sod_v2``); they copied release 1.0's before.
+The whole ``make targets-bad`` ran in the working checkout on the 2.0 top
+and passed (every case failed as it must); the new case failed with these
+lines and no other::
+
+    fail: snook_sod_func_slow: setup flat slack differs from view slack by up to 100.0 ps on the top's own paths (u_reg_port/read_value[15]$_SDFF_PP0_/SI), beyond the 1 ps allowed
+    fail: snook_sod_func_slow: setup flat slack falls short of view slack by 100.0 ps at u_dealer/credit_return[0]$_SDFF_PN0_/D on a path out of a tile, beyond the 35 ps allowed at SS
+    fail: snook_sod_func_slow: hold flat slack differs from view slack by up to 100.0 ps on the top's own paths (llr_data[60]), beyond the 1 ps allowed
+    fail: snook_sod_func_slow: hold flat slack falls short of view slack by 100.0 ps at u_dealer/credit_return[10]$_SDFF_PN0_/D on a path out of a tile, beyond the 35 ps allowed at SS
+
+``make checks-bad`` (the scan-shift and four-state simulations on faulty
+netlists of the 2.0 tile and the 1.1 ECO's top) ran in the same checkout
+and passed: 8 of 8 cases rejected for the expected reason.

@@ -208,6 +208,15 @@ proc boundary {report detail tiles mode corner} {
       lappend own_ends $pin
     }
   }
+  # A top register that a tile also feeds counts as a path out of a tile
+  # (plan, flat timing), whichever start its worst path in the view run has.
+  set fed {}
+  foreach pin [get_fanout -from $outputs -endpoints_only -flat] {
+    dict set fed [get_full_name $pin] 1
+  }
+  if {![dict size $fed]} {
+    puts $report "problem no endpoint in the fan-out of the tiles' outputs"
+  }
 
   set views {}
   if {[info exists ::env(FLAT_VIEW)] && $::env(FLAT_VIEW) ne ""} {
@@ -297,7 +306,7 @@ proc boundary {report detail tiles mode corner} {
           set edge [format %.1f [get_property $load slew_$side]]
         }
       } elseif {[dict exists $own_pins $end]} {
-        set category [expr {[dict exists $tile_pins $start] ? "out" : "top"}]
+        set category [expr {[dict exists $tile_pins $start] || [dict exists $fed $end] ? "out" : "top"}]
         set flat [get_property [dict get $own_pins $end] slack_$side]
       } else {
         lappend missing $end
@@ -543,8 +552,10 @@ set crossings {}
 set agreements {}
 
 # Flat slack on a path into or out of a tile may fall short of the view
-# slack by at most this much, in ps, and exceed it by any amount.
+# slack by at most this much, in ps, and exceed it by any amount. On the
+# top's own paths the two agree within 1 ps either way.
 set allowance {slow 35 fast 25}
+set agreement 1
 if {[llength $missing] || [llength $unread]} {
   set runs {}
 }
@@ -581,8 +592,16 @@ foreach run $runs {
           side group count open low high worst lowest]} {
         dict set sections "agreement $side $group" 1
         set check [expr {$side eq "max" ? "setup" : "hold"}]
-        set within -
-        if {$group ne "top"} {
+        if {$group eq "top"} {
+          set within PASS
+          if {-$low > $agreement || $high > $agreement} {
+            set within FAIL
+            set beyond 1
+            set far [expr {-$low > $high ? -$low : $high}]
+            lappend failures [format "%s: %s flat slack differs from view slack by up to %.1f ps on the top's own paths (%s), beyond the %d ps allowed" \
+              $name $check $far $worst $agreement]
+          }
+        } else {
           set limit [dict get $allowance $corner]
           set within PASS
           if {-$low > $limit} {
@@ -667,7 +686,7 @@ if {[llength $crossings]} {
     {*}$crossings
 }
 if {[llength $agreements]} {
-  lappend report {} "every endpoint of the view run, flat slack less view slack, no lower than -[dict get $allowance slow] ps at SS and -[dict get $allowance fast] ps at FF into and out of the tiles" \
+  lappend report {} "every endpoint of the view run, flat slack less view slack, no lower than -[dict get $allowance slow] ps at SS and -[dict get $allowance fast] ps at FF into and out of the tiles, within $agreement ps either way on the top's own paths" \
     [format "%-5s %-6s %-5s %-4s %9s %5s %8s %8s %6s  %s" mode corner check way endpoints open "min ps" "max ps" result largest] \
     {*}$agreements
 }

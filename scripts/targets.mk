@@ -20,8 +20,8 @@ FLAT_RUNS ?=
 # the sign-off folder of the top timed with the tile's views, such as
 # build/signoff/snook_sod, for its slack on the same endpoints; empty for none
 FLAT_VIEW ?=
-# the view run that the bad case copies with better slack across the boundary
-FLAT_BAD_VIEW ?= $(or $(FLAT_VIEW),build/signoff/snook_sod)
+# the view run that the bad cases copy with better slack, those of release 2.0
+FLAT_BAD_VIEW ?= $(or $(FLAT_VIEW),build/signoff/snook_sod_v2)
 
 # kit libraries
 # the platform's NLDM sets for the flavours that the flow uses (ASAP7_USE_VT)
@@ -101,5 +101,11 @@ targets-bad:
 	  > $(BAD)/generate_view.log 2>&1 || { echo "no bad view run"; failed=1; }; \
 	$(call expect_fail,$(call flat_timing,$(BAD)/flat_view,$(FLAT_TOP_SPEF),{snook_sod func slow},,$(BAD)/view_better), \
 	  flat_view_better,fail: snook_sod_func_slow: .* flat slack falls short of view slack by .* allowed at SS); \
+	python3 tests/cases/flat_timing_view.py --view $(FLAT_BAD_VIEW) --rows top --out $(BAD)/view_top_better \
+	  > $(BAD)/generate_view_top.log 2>&1 || { echo "no bad view run of the top's own paths"; failed=1; }; \
+	$(call expect_fail,$(call flat_timing,$(BAD)/flat_view_top,$(FLAT_TOP_SPEF),{snook_sod func slow},,$(BAD)/view_top_better), \
+	  flat_view_top_better,fail: snook_sod_func_slow: setup flat slack differs from view slack by up to .* on the top.s own paths); \
+	grep -Eq "fail: snook_sod_func_slow: setup flat slack falls short of view slack by .* on a path out of a tile" $(BAD)/flat_view_top_better.log || \
+	  { echo "flat_view_top_better: a top register that a tile also feeds was not judged as a path out of a tile"; failed=1; }; \
 	if [ $$failed = 0 ]; then echo "TARGETS BAD PASS" > $(BAD)/result; else echo "TARGETS BAD FAIL" > $(BAD)/result; fi; \
 	cat $(BAD)/result; test $$failed = 0

@@ -3,8 +3,9 @@ import os
 import sys
 
 
-def better(source, target, step):
-    """Copy a view run's sta.tsv, with the slack of every row that starts or ends at a tile pin raised by step ns."""
+def better(source, target, step, kind):
+    """Copy a view run's sta.tsv, with the slack of the rows raised by step ns: with kind "boundary" those that
+    start or end at a tile pin, with kind "top" those that do neither."""
     with open(source) as stream:
         rows = [line.rstrip("\n").split("\t") for line in stream]
     tiles = set()
@@ -22,11 +23,12 @@ def better(source, target, step):
             continue
         if len(fields) != 7:
             sys.exit(f"unparsed row '{chr(9).join(fields)}' in {source}")
-        if any(pin.split("/")[0] in tiles for pin in fields[5:7]):
+        across = any(pin.split("/")[0] in tiles for pin in fields[5:7])
+        if across == (kind == "boundary"):
             fields[4] = f"{float(fields[4]) + step:.6f}"
             moved += 1
     if not moved:
-        sys.exit(f"no slack row across the tile boundary in {source}")
+        sys.exit(f"no slack row of the kind '{kind}' in {source}")
 
     os.makedirs(os.path.dirname(target), exist_ok=True)
     with open(target, "w") as stream:
@@ -39,13 +41,15 @@ def main():
     parser.add_argument("--view", required=True, help="sign-off folder of the top timed with the tile's views")
     parser.add_argument("--out", required=True)
     parser.add_argument("--better-ps", type=float, default=100.0)
+    parser.add_argument("--rows", choices=("boundary", "top"), default="boundary",
+                        help="raise the rows across the tile boundary, or the top's own rows")
     args = parser.parse_args()
 
     for mode in ("func", "shift"):
         for corner in ("SS", "FF"):
             path = os.path.join("timing", mode, corner, "sta.tsv")
-            moved = better(os.path.join(args.view, path), os.path.join(args.out, path), args.better_ps / 1000)
-            print(f"{path}: {moved} rows across the tile boundary {args.better_ps:g} ps better")
+            moved = better(os.path.join(args.view, path), os.path.join(args.out, path), args.better_ps / 1000, args.rows)
+            print(f"{path}: {moved} rows ({args.rows}) {args.better_ps:g} ps better")
 
 
 if __name__ == "__main__":
