@@ -512,7 +512,3 @@ lines and no other::
     fail: snook_sod_func_slow: setup flat slack falls short of view slack by 100.0 ps at u_dealer/credit_return[0]$_SDFF_PN0_/D on a path out of a tile, beyond the 35 ps allowed at SS
     fail: snook_sod_func_slow: hold flat slack differs from view slack by up to 100.0 ps on the top's own paths (llr_data[60]), beyond the 1 ps allowed
     fail: snook_sod_func_slow: hold flat slack falls short of view slack by 100.0 ps at u_dealer/credit_return[10]$_SDFF_PN0_/D on a path out of a tile, beyond the 35 ps allowed at SS
-
-``make checks-bad`` (the scan-shift and four-state simulations on faulty
-netlists of the 2.0 tile and the 1.1 ECO's top) ran in the same checkout
-and passed: 8 of 8 cases rejected for the expected reason.
