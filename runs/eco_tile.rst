@@ -359,12 +359,13 @@ by unit, in mW at TT:
      - 1.850
      - +0.091, +0.051
 
-The ECO's 268 new cells take 0.162 mW (the new fill none), and the released cells at the tile level 0.016 mW less; leakage
-rose by 0.004 mW. Every unit of released logic reads less, the forward
-units too, which the ECO does not reach and whose netlist is unchanged:
-the fall comes from the activity of the bench run, which now plays the 2.0
-vectors (other windows, taps and samples), not from the change. The 1.x
-vectors on the 2.0 tile were not run through the power check.
+The ECO's 268 new cells take 0.162 mW (the new fill none), and the released
+cells at the tile level 0.016 mW less; leakage rose by 0.004 mW. Every unit
+of released logic reads less, the forward units too, which the ECO does not
+reach and whose netlist is unchanged: the fall comes from the activity of
+the bench run, which now plays the 2.0 vectors (other windows, taps and
+samples), not from the change. The 1.x vectors on the 2.0 tile were not run
+through the power check.
 
 These runs read the tile before its clock leaves were swapped. With the
 swapped tile reading SIGNOFF PASS, the top's configuration ran again with
