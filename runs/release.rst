@@ -25,7 +25,83 @@ the hand-made mutants of the new lines, and the error-rate targets.
 The release run
 ~~~~~~~~~~~~~~~
 
-The release run cloned commit f5c73c6 into an empty folder outside the
+The release run cloned the working repository into an empty folder
+outside the working tree, checked out the tag ``v2.0`` (commit abf4192),
+with no ``build/`` link, and ran ``make signoff`` there from 13:16:37 to
+17:18:46 UTC on 27 December 2026 (4 h 2 min), at the flow's pinned thread
+counts. It ran through to the end without a failing part (exit 0), in one
+make, and the checkout was still clean after it (``git describe --dirty``
+read ``v2.0``). CI runs and the working checkout's own checks shared the
+machine with it until about 16:10.
+
+.. list-table::
+   :header-rows: 1
+
+   * - phase
+     - wall time
+     - result
+   * - tile flow to GDS
+     - 50 min 30 s (13:16:37 to 14:07:07)
+     - ``5_route.odb``, ``6_final.odb``, DEF, netlist and constraints equal
+       to release 1.1's (``sha256sum -c eco/tile/released_tile.sha256``)
+   * - tile's ECO through GDS and views, the patched RTL's synthesis and
+       the tile's sign-off, beside the top's flow
+     - 34 min (14:07 to 14:41:04; the ECO's route: pin access 123.9 s,
+       global route 5.3 s, detailed route 669.6 s)
+     - database, DEF, netlist and abstract equal to the working checkout's,
+       bit for bit, and the GDS but for the dates of its library and
+       structure records; SIGNOFF PASS, 28 checks (DRC 720 s)
+   * - top flow to GDS, with the released tile's abstract
+     - 1 h 47 min (14:07:50 to 15:55:11)
+     - equal to release 1.0's (``sha256sum -c eco/released_top.sha256``)
+   * - 1.1 ECO (``make eco``) and the 2.0 top merged
+     - 23 min (15:55 to 16:18:28)
+     - equal to its record (``sha256sum -c eco/released_eco.sha256``); the
+       merged top's GDS equal to the working checkout's but for the dates
+   * - the top's sign-off, with views, scan shift, four-state simulation,
+       target rows, pin order, generated tables, flat timing, bench and
+       error-rate checks beside it
+     - 1 h 0 min (16:18:28 to 17:18:46; DRC 3,352 s)
+     - SIGNOFF PASS, 30 checks; every own check passes
+
+.. code-block:: text
+
+   SIGNOFF PASS snook_tile_v2: 28 passed; not applicable: lock, macros, antenna, rebuilt, levels, faults
+   TARGETS TILE PASS: 9 rows
+   TARGETS TOP PASS: 32 rows
+   SCAN SHIFT PASS: 3 chains, 3190 shift cycles, longest 1563 flops
+   SCAN SHIFT PASS: 51 chains, 3190 shift cycles, longest 1563 flops
+   FOUR STATE PASS: outputs checked at 297 core_clk cycles
+   FOUR STATE PASS: outputs checked at 401 core_clk and 42 cfg_clk cycles
+   PIN ORDER PASS: 539 south pins in the specified order, x from 11.916 to 380.940 um; 151 pins on the north edge
+   doc/integration_timing.generated.rst: as generated
+   doc/integration_pins.generated.rst: as generated
+   FLAT TIMING PASS
+   RELEASED BENCH PASS: the 2.0 bench rejects the RTL of designs/snook_tile.json on LLRs alone
+   MUTANT BENCH PASS: the 2.0 bench rejects all 5 mutations on LLRs alone
+   ERROR RATES PASS for rule 2.0
+   PASS  frozen       9 of 9 items passed, 42 s
+   PASS  drc          3 of 3 items passed, 3352 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        23 of 23 items passed, 0 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS snook_sod_v2: 30 passed; not applicable: lock, antenna, rebuilt, faults
+
+The lock check reads N/A in that folder, since it has no locked copy beside
+it; the working checkout passes it. The main figures equal those of the
+working checkout's sign-off, every figure of both reports
+(``runs/eco_tile.rst``): on the tile, setup +47.9 / +321.4 / +460.1 ps and
+hold +30.9 / +16.3 / +5.8 ps at SS / TT / FF, port skew 8.1 ps, clock slew
+48.1 ps at TT, drop 0.24%, 25,934 cells, 4,069.2 um2, 10.41 mW, mutants
+29/30 and 19/20; at the top, setup +101.6 / +265.4 / +341.5 ps and hold
++24.2 / +15.8 / +10.0 ps, port skew 41.3 ps, clock slew 45.4 ps, drop
+1.25%, 173.6 mW, mutants 30/30 and 17/20. The comparison of the GDS files
+skipped the dates by reading their records (by hand, not a make target).
+
+The first run, resumed
+~~~~~~~~~~~~~~~~~~~~~~
+
+A first release run cloned commit f5c73c6 into an empty folder outside the
 working tree, with no ``build/`` link, and ran ``make signoff`` there from
 07:29:00 UTC on 27 December 2026, at the flow's pinned thread counts. Every
 part passed up to the last phase, which failed at 10:42:09 (3 h 13 min):
@@ -80,52 +156,21 @@ phase made again on the corrected recipe.
 
 The first run's phases shared the machine with the working checkout's
 sign-off of the 2.0 top and its own checks (niced) until about 09:00, and
-with a CI run from 10:35 to 11:04; its flow phases took longer than in the
-release run of 1.1 (tile 43 min against 35, top 115 against 89 min).
-
-.. code-block:: text
-
-   SIGNOFF PASS snook_tile_v2: 28 passed; not applicable: lock, macros, antenna, rebuilt, levels, faults
-   TARGETS TILE PASS: 9 rows
-   TARGETS TOP PASS: 32 rows
-   SCAN SHIFT PASS: 3 chains, 3190 shift cycles, longest 1563 flops
-   SCAN SHIFT PASS: 51 chains, 3190 shift cycles, longest 1563 flops
-   FOUR STATE PASS: outputs checked at 297 core_clk cycles
-   FOUR STATE PASS: outputs checked at 401 core_clk and 42 cfg_clk cycles
-   PIN ORDER PASS: 539 south pins in the specified order, x from 11.916 to 380.940 um; 151 pins on the north edge
-   doc/integration_timing.generated.rst: as generated
-   doc/integration_pins.generated.rst: as generated
-   FLAT TIMING PASS
-   RELEASED BENCH PASS: the 2.0 bench rejects the RTL of designs/snook_tile.json on LLRs alone
-   MUTANT BENCH PASS: the 2.0 bench rejects all 5 mutations on LLRs alone
-   ERROR RATES PASS for rule 2.0
-   PASS  frozen       9 of 9 items passed, 62 s
-   PASS  drc          3 of 3 items passed, 5046 s
-   PASS  levels       1 of 1 items passed, 0 s
-   PASS  goals        23 of 23 items passed, 0 s
-   PASS  record       22 of 22 items passed, 0 s
-   SIGNOFF PASS snook_sod_v2: 30 passed; not applicable: lock, antenna, rebuilt, faults
-
-The lock check reads N/A in that folder, since it has no locked copy beside
-it; the working checkout passes it. The checkout was still clean after the
-run (``git describe --dirty`` read ``v1.1-19-gabf4192``). The main figures
-equal those of the working checkout's sign-off, every figure of both reports
-(``runs/eco_tile.rst``):
-on the tile, setup +47.9 / +321.4 / +460.1 ps and hold +30.9 / +16.3 /
-+5.8 ps at SS / TT / FF, port skew 8.1 ps, clock slew 48.1 ps at TT, drop
-0.24%, 25,934 cells, 4,069.2 um2, 10.41 mW, mutants 29/30 and 19/20; at
-the top, setup +101.6 / +265.4 / +341.5 ps and hold +24.2 / +15.8 /
-+10.0 ps, port skew 41.3 ps, clock slew 45.4 ps, drop 1.25%, 173.6 mW,
-mutants 30/30 and 17/20. The generated tables of the integration notes are
-this run's, labelled with its commit.
+with a CI run from 10:35 to 11:04. Its own checks and both sign-offs gave
+the same lines and figures as the release run above (the top's DRC took
+5,046 s there). The generated tables of the integration notes are that
+run's, labelled ``v1.1-19-gabf4192``; the release run's check found them
+as generated.
 
 Release bars
 ~~~~~~~~~~~~
 
-``signoff run --release`` then ran in the same folder, each with its own
-``--out``: on ``snook_tile_v2`` from 08:42:40 to 08:54:30, on commit
+``signoff run --release`` ran in the first run's folder, each with its
+own ``--out``: on ``snook_tile_v2`` from 08:42:40 to 08:54:30, on commit
 f5c73c6's databases, and on ``snook_sod_v2`` from 11:12:13 to 12:37:09,
-at abf4192, beside the last phase. Both passed, with nothing open:
+at abf4192, beside the last phase. Both passed, with nothing open. It was
+not run again in the release run's folder, whose tile and top databases
+equal those (the tile's bit for bit, the top's GDS but for its dates):
 
 .. code-block:: text
 
@@ -145,24 +190,39 @@ the run are in the commit after it.
 CI and what was not run
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-``make ci`` through ``.ci/run`` passed on a clean clone of commit 0b63b08
-with an empty HOME, from 10:35:35 to 11:04:07 (7 passed, 0 failed,
-28 min 32 s), beside the release run's 1.1 ECO route and the tile's
-sign-off. Its lanes run ``--only lock,design,bench,mutants,coverage`` on
-``snook_tile_v2`` and ``--only lock,design,bench,coverage`` on
-``snook_sod_v2`` (the top's mutants only in the release run), beside the
-1.x function lanes, the model and the flow lane. The flow lane set the time
-(tile placement from 10:35 to 10:46, the top's grid 7 min, the top's
-placement to 11:03); the other lanes ended by 10:54. CI misses its aim of
-about 20 minutes on this shared machine; the flow lane alone took about 18
-minutes in an earlier record. The lanes other than the flow lane run niced
-(commit 4b4c02f, in that clone).
-The commits after 0b63b08 change the make recipe of the release run and
-the records only, so CI was not run again on them.
+``make ci`` through ``.ci/run`` passed on a clean clone of commit ec654ea
+with an empty HOME, from 13:44:56 to 14:06:21 (7 passed, 0 failed,
+21 min 25 s), beside the release run's tile flow and tile ECO. Its lanes
+run ``--only lock,design,bench,mutants,coverage`` on ``snook_tile_v2`` and
+``--only lock,design,bench,coverage`` on ``snook_sod_v2`` (the top's
+mutants only in the release run), beside the 1.x function lanes, the model
+and the flow lane. The flow lane now places the top against views of the
+tile's global placement, so that the tile's placement, its checks and its
+early sign-off run beside the top's half, and the top grid's keep-out edit
+takes 4 s instead of 331 s (the database after the grid stage equal bit
+for bit on the released top's input, old script against new). The flow
+lane ended at 14:06:21 and the top's function lane, with its mutants, at
+14:05:21; the other lanes by 13:49. CI was not timed with the machine to
+itself. With the flow lane of commit 0b63b08, CI took 28 min 32 s beside
+the first run. The commits after ec654ea change flat timing, its bad
+cases and records, which CI does not run.
 
-The release run did not run ``make mutant-proofs`` or ``make checks-bad``,
-and ``make eco-tile-leaves-bad`` ran in the working checkout only, where it
+``make mutant-proofs`` (15:34 to 16:07, every proof passing and each bad
+input failing), ``make checks-bad`` (8 of 8 faulty netlists rejected for
+the expected reason) and ``make targets-bad`` (every case failing as it
+must) ran in the working checkout on the 2.0 databases, beside the release
+run, with the scripts of commit 2bb2179; the release run does not run them.
+``make eco-tile-leaves-bad`` ran in the working checkout only, where it
 failed as it must.
+
+The closing notes of the sign-off command's help ask that a block's
+timing views be written in a session a corner, since with several corners
+loaded the fast view takes the slow clock-to-output and hides hold at the
+top. The tile's abstract (``flow/abstract.tcl``) and hand-off views
+(``flow/views.tcl``) are written so, and from constraints without driving
+cells. The 2.0 tile's views read a clock-to-output of 388.8, 281.0 and
+219.1 ps at SS, TT and FF on ``scan_out[0]`` (first table entry), read from
+the ECO's Liberty files in the working checkout.
 
 Release 1.1
 -----------

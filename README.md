@@ -33,11 +33,9 @@ no released cell, routes 5,296 nets again, and then gives the two
 register-file clock-leaf drivers whose far sinks the new wiring slowed
 their SLVT twins; the tile's abstract equals the released one, so the top
 of release 1.1 serves unchanged with the new tile's GDS and views. The
-release run (`runs/release.rst`) cloned commit f5c73c6 and ran
-`make signoff`; it failed in its last phase on an ordering fault of the
-recipe (a target row read the merged top before make had merged it), and
-after the fix (abf4192, records and that recipe only) `make signoff` ran
-again in the same folder and ended with every part passing (exit 0). It read SIGNOFF PASS on
+release run (`runs/release.rst`) checked out the tag v2.0 in a clean clone
+and ran `make signoff` once, from 13:16 to 17:18:46 UTC on 27 December 2026
+(4 h 2 min), with every part passing (exit 0). It read SIGNOFF PASS on
 `snook_tile_v2` (28 checks: equivalence with the patched RTL, `[frozen]`
 against the released tile with the two drivers listed, DRC, bench,
 coverage, mutants, and every goal that no 1.1 figure may get worse: setup
@@ -154,7 +152,7 @@ run of commit 37e5508, which read the same figures).
 | static IR drop | tile 1%, top 2% | tile 0.28% (third routed tile); top 1.32% (ECO top) | `runs/signoff.rst`, `runs/power_grid.rst` |
 | DRC, LVS, antenna | clean | tile and top clean (third routed tile, ECO top); the kit has no antenna rules | `runs/signoff.rst` |
 | slew | 320 ps data, 60 ps clock; 256 ps at the tile inputs, with which the tile is characterized | tile none over, clock 49.2 ps at TT (third routed tile); top none over, clock 45.4 ps at TT, tile inputs at most 241.6 ps at SS, the new repeaters' inputs up to 295.6 ps (ECO top; 291.6 ps at 10 tile inputs on the final top) | `runs/signoff.rst`, `runs/clock_tree.rst` |
-| one clean rebuild signs off both levels | SIGNOFF PASS on the tile and the top | release 1.1: SIGNOFF PASS on the tile and the ECO's top, and `--release` passes on both (release run of commit 37e5508); release 1.0: the same on the tile and the top (release run of commit d1c1557) | `runs/release.rst` |
+| one clean rebuild signs off both levels | SIGNOFF PASS on the tile and the top | release 2.0: SIGNOFF PASS on `snook_tile_v2` and `snook_sod_v2`, every own check passing, in one `make signoff` of 4 h 2 min (release run of the tag v2.0, commit abf4192); release 1.1: SIGNOFF PASS on the tile and the ECO's top, and `--release` passes on both (release run of commit 37e5508); release 1.0: the same on the tile and the top (release run of commit d1c1557) | `runs/release.rst` |
 | bit errors at zero noise, release 2.0 (own targets) | at most 0.01% at h = -3 and +3, fewer than 1.x at h = -6 and +6, no tap of -8 to +8 worse than 1.x at 0 and 1 LSB of noise | 0.000% at -3 and +3 (1.x 0.219% and 0.271%), 1.378% and 0.917% at -6 and +6 (1.x 1.760% and 1.294%), no tap worse; reference model, 38,400 bits a tap | `doc/integration.rst`, `make error-rates-check` |
 | detailed routing time of the tile | about 90 minutes on 8 threads | 11 min 12 s (third routed tile; 4 h 16 min before) | `runs/tile_route.rst` |
 
@@ -163,7 +161,10 @@ limitation). Closed: the edge at the tile inputs (R29, by the ECO of
 release 1.1), one `make signoff` from a clean checkout (releases 1.0 and
 1.1), flat hold at FF behind the tiles
 (R19), the flat-against-view difference, which the plan bounds at 35 ps at
-SS and 25 ps at FF and the flat timing check now enforces (R20), and the
+SS and 25 ps at FF and the flat timing check now enforces (R20; since
+commit 2bb2179 it also counts a top register that a tile feeds as a path
+out of a tile and holds the top's own paths to the plan's 1 ps, and it
+passes on release 2.0 in the working checkout), and the
 window bus and reset to tile row 3 (R16, R18). The five mutant survivors
 are proved equivalent, tile 2 in part on the model (`runs/mutants.rst`).
 The review findings are in `doc/design_review.rst`.
