@@ -202,10 +202,13 @@ early sign-off run beside the top's half, and the top grid's keep-out edit
 takes 4 s instead of 331 s (the database after the grid stage equal bit
 for bit on the released top's input, old script against new). The flow
 lane ended at 14:06:21 and the top's function lane, with its mutants, at
-14:05:21; the other lanes by 13:49. CI was not timed with the machine to
-itself. With the flow lane of commit 0b63b08, CI took 28 min 32 s beside
-the first run. The commits after ec654ea change flat timing, its bad
-cases and records, which CI does not run.
+14:05:21; the other lanes by 13:49. With the flow lane of commit 0b63b08,
+CI took 28 min 32 s beside the first run. After the release run, CI passed
+on a clean clone of commit 55a0fdb (flat timing's new grouping and the
+records on top of ec654ea) with an empty HOME and the machine to itself,
+from 17:19:23 to 17:34:14 (7 passed, 0 failed, 14 min 51 s): the flow
+lane ended at 17:30:21, the top's function lane with its mutants at
+17:34:14, the other lanes by 17:21:23.
 
 ``make mutant-proofs`` (15:34 to 16:07, every proof passing and each bad
 input failing), ``make checks-bad`` (8 of 8 faulty netlists rejected for

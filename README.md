@@ -191,11 +191,12 @@ The flow lane places the top against views of the tile's global placement
 (`make ci-flow`), so that the tile's own placement, its checks and its
 early sign-off run beside the top's floorplan and placement, and the top
 grid's keep-out edit takes seconds (it took 5.5 minutes, with the same
-database). A clean clone of commit ec654ea passed CI with an empty HOME
-(7 passed, 0 failed, 21 min 25 s) while the release run of 2.0 used the
-same machine; the flow lane and the top's function lane, with its mutants,
-each took about 20 minutes of that. With the flow lane of the commit
-before, CI took 28 min 32 s beside a release run.
+database). A clean clone of commit 55a0fdb passed CI with an empty HOME and the
+machine to itself (7 passed, 0 failed, 14 min 51 s: the flow lane 11 min,
+the top's function lane with its mutants 14 min 51 s). A clean clone of
+commit ec654ea passed it in 21 min 25 s while the release run of 2.0 used
+the same machine; with the flow lane of the commit before, CI took
+28 min 32 s beside a release run.
 
 Other targets:
 
