@@ -165,12 +165,28 @@ as generated.
 Release bars
 ~~~~~~~~~~~~
 
-``signoff run --release`` ran in the first run's folder, each with its
-own ``--out``: on ``snook_tile_v2`` from 08:42:40 to 08:54:30, on commit
-f5c73c6's databases, and on ``snook_sod_v2`` from 11:12:13 to 12:37:09,
-at abf4192, beside the last phase. Both passed, with nothing open. It was
-not run again in the release run's folder, whose tile and top databases
-equal those (the tile's bit for bit, the top's GDS but for its dates):
+``signoff run --release`` ran in the release run's folder after it, each
+with its own ``--out``, side by side: on ``snook_tile_v2`` from 17:37:42
+to 17:46:25 and on ``snook_sod_v2`` from 17:37:42 to 18:29:02. Both
+passed, with nothing open:
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed, 49 s
+   PASS  drc          3 of 3 items passed, 494 s
+   PASS  goals        13 of 13 items passed, 0 s
+   PASS  record       15 of 15 items passed, 0 s
+   SIGNOFF PASS snook_tile_v2: 28 passed; not applicable: lock, macros, antenna, rebuilt, levels, faults
+   PASS  frozen       9 of 9 items passed, 30 s
+   PASS  drc          3 of 3 items passed, 3077 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        23 of 23 items passed, 0 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS snook_sod_v2: 30 passed; not applicable: lock, antenna, rebuilt, faults
+
+Before, it had passed in the first run's folder, on ``snook_tile_v2`` from
+08:42:40 to 08:54:30, on commit f5c73c6's databases, and on
+``snook_sod_v2`` from 11:12:13 to 12:37:09, at abf4192:
 
 .. code-block:: text
 

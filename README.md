@@ -47,7 +47,7 @@ SIGNOFF PASS (30 checks) on `snook_sod_v2` (the top of release 1.1 with the new 
 simulation, all 9 tile and 32 top target rows, the pin order, flat timing
 (setup +47.9 ps at SS, hold +5.8 ps at FF, both inside a tile) and both
 2.0 bench checks passed in the same run, and `signoff run --release`
-passes on both configurations. The tile's databases of that run equal the working
+then passed on both configurations in the same folder. The tile's databases of that run equal the working
 checkout's bit for bit. The figures in the table below are still those of
 release 1.1 unless a row names 2.0.
 
