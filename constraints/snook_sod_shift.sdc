@@ -15,9 +15,13 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
 # test controls
-# both are held high while the chains shift
-set_case_analysis 1 [get_ports scan_en]
-set_case_analysis 1 [get_ports test_mode]
+# No case analysis holds either of them. scan_en switches between shift and
+# capture at 100 MHz, so its net to every scan flop is timed both ways with
+# the budget under scan ports. test_mode is timed with the same budget, so
+# that its net to every clock gate's test enable gets its checks and every
+# gate passes the clock on to its flops: with a constant 1 on the test
+# enable the timer disables the gate's clock arc and leaves the flops behind
+# it untimed.
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports {core_clk cfg_clk}]

@@ -39,8 +39,11 @@ FLOW_CHECKS := flow/check_stage.tcl
 TILE_RESULTS := $(FLOW_WORK)/results/asap7/snook_tile/base
 TILE_REPORTS := $(FLOW_WORK)/reports/asap7/snook_tile/base
 TILE_STAMPS := $(FLOW_WORK)/stamps/snook_tile
-TILE_SDC := flow/snook_tile/flow.sdc constraints/snook_tile_func.sdc constraints/snook_tile_shift.sdc
-TILE_SETTINGS := flow/snook_tile/config.mk flow/snook_tile/pre_detail_place.tcl flow/snook_tile/store_padding.tcl flow/port_buffers.tcl $(TILE_SDC)
+# The flow reads its own SDC, which sources the functional one; the checks
+# of the floorplan and the placement read the shift mode's too.
+TILE_FLOW_SDC := flow/snook_tile/flow.sdc constraints/snook_tile_func.sdc
+TILE_SDC := $(TILE_FLOW_SDC) constraints/snook_tile_shift.sdc
+TILE_SETTINGS := flow/snook_tile/config.mk flow/snook_tile/pre_detail_place.tcl flow/snook_tile/store_padding.tcl flow/port_buffers.tcl $(TILE_FLOW_SDC)
 
 $(TILE_STAMPS)/synth.sha256: FORCE
 	@$(call flow_stamp,$(call flow_files,snook_tile) $(TILE_SETTINGS) flow/synth_hierarchy.tcl)
@@ -164,8 +167,9 @@ tile-abstract: $(TILE_RESULTS)/snook_tile.lef
 TOP_RESULTS := $(FLOW_WORK)/results/asap7/snook_sod/base
 TOP_REPORTS := $(FLOW_WORK)/reports/asap7/snook_sod/base
 TOP_STAMPS := $(FLOW_WORK)/stamps/snook_sod
-TOP_SDC := flow/snook_sod/flow.sdc constraints/snook_sod_func.sdc constraints/snook_sod_shift.sdc
-TOP_SETTINGS := flow/snook_sod/config.mk flow/snook_sod/pdn.tcl flow/snook_sod/pre_detail_place.tcl flow/port_buffers.tcl $(TOP_SDC)
+TOP_FLOW_SDC := flow/snook_sod/flow.sdc constraints/snook_sod_func.sdc
+TOP_SDC := $(TOP_FLOW_SDC) constraints/snook_sod_shift.sdc
+TOP_SETTINGS := flow/snook_sod/config.mk flow/snook_sod/pdn.tcl flow/snook_sod/pre_detail_place.tcl flow/port_buffers.tcl $(TOP_FLOW_SDC)
 TILE_VIEWS := $(addprefix $(TILE_RESULTS)/,snook_tile.lef snook_tile_slow.lib snook_tile_fast.lib)
 
 $(TOP_STAMPS)/synth.sha256: $(TILE_RESULTS)/snook_tile.lef FORCE
