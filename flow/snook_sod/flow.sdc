@@ -6,9 +6,10 @@ unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 
 # The tile views count the enables' spread to every flop inside a tile into
-# the setup time of its scan_en and test_mode pins. Both pins are held in
-# func mode and switch at 100 MHz in shift, where the sign-off times them, so
-# repair in the flow leaves their setup alone.
+# the setup time of its scan_en and test_mode pins. Both ports are constant
+# in the functional mode, and the shift mode times them at 100 MHz against
+# their 4.0 ns budget, so repair in the flow leaves their setup at the core
+# period alone and repairs their hold.
 set_false_path -setup -to [get_pins {g_tile*/scan_en g_tile*/test_mode}]
 
 # The same holds for the top's own flops and clock gates: at the core period
