@@ -1,10 +1,8 @@
 #!/bin/bash
 # Times the ECO's tile at each corner in the functional mode, one session
 # each, side by side (eco/tile/clock_leaves.tcl, LEAVES_STEP=measure), and
-# prints what they found. The shift mode is left to the tile's sign-off: it
-# holds the clock gates' test enable at 1, and the timer here then passes no
-# clock edge through them and leaves the register file untimed. The clock
-# network and its wires are the same in both modes.
+# prints what they found. The shift mode is left to the tile's sign-off. The
+# clock network and its wires are the same in both modes.
 #   clock_leaves.sh find OUT    lists go to OUT; finding something is no error
 #   clock_leaves.sh check OUT   as find, but fails if any list names a sink
 # The environment gives LEAVES_ODB, LEAVES_SPEF, LEAVES_LIBS_<corner>,
