@@ -495,10 +495,11 @@ foreach corner {SLOW FAST} {
 
 # clock gates
 # The kit's clock gates make their falling CLK to GCLK arc conditional on
-# ENA + !ENA*SE. With scan_en held by case analysis in shift mode, OpenSTA then
-# stops the clock at every gate, and some two thirds of the registers lose
-# their clock. The sessions read copies of the sequential libraries without
-# that condition, as the sign-off's timing does.
+# ENA + !ENA*SE. With a gate's test enable held by case analysis, OpenSTA
+# then stops the clock at the gate. Neither mode's constraints hold it now,
+# but the sessions still read copies of the sequential libraries without
+# that condition, as the sign-off's timing does, so that the two time the
+# same arcs.
 file mkdir $out/liberty
 foreach corner {SLOW FAST} {
   set libs {}
