@@ -326,16 +326,21 @@ path's setup slack to be measured.
      - Top bench runs ``transfer_cfg_reset``, ``transfer_core_reset`` and
        ``crossing_core_reset``.
    * - R28
-     - The core's settle after a core reset (15 core cycles) keeps an access
-       whose acknowledge already reached the port from being performed
-       again only while ``cfg_clk`` runs near 100 MHz. With the bench's
-       ``cfg_clk`` period raised, the reset runs passed up to 11.5 ns, and at
-       12 ns an acknowledged write was performed a second time.
+     - After a core reset the core takes a held request again at edge 22
+       while its synchronized level is still high. An access performed just
+       before the reset, whose ``reg_ack`` had not yet risen, is then
+       performed again, at any ``cfg_clk`` period, and with ``cfg_clk`` more
+       than 10% slower than 100 MHz and the crossings at the constraints'
+       bound of one core period, a read repeated after a lone core reset can
+       change the read data while the port captures them.
      - minor
-     - Open. The specification gives ``cfg_clk`` as 100 MHz with no
-       tolerance; the integration notes state the period that the port
-       needs.
-     - The bench's reset runs at the stated ``cfg_clk`` period.
+     - Closed by the specification: the repeated access is one of two free
+       outcomes, an access acknowledged before the reset is never repeated,
+       and ``cfg_clk`` runs at 90 to 100 MHz while ``core_rst_n`` can be
+       asserted without ``cfg_rst_n`` (interface specification, Clocks and
+       Resets; integration notes, Clocks and resets).
+     - The bench's reset runs at 100 MHz. No bench run is at 90 MHz or
+       sweeps the ``cfg_clk`` phase.
    * - R29
      - A channel repeater feeds both the next channel's repeater and an
        input of the tile row beyond, so about 90 um of wire lies between

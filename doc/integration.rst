@@ -133,12 +133,14 @@ held low for at least three rising edges of its clock while both clocks run
 (interface specification, Resets). The constraints bound each reset input
 by one core period to its synchronizer.
 
-After a core reset the register port waits 15 core cycles before it takes
-a held request, which keeps an access acknowledged before the reset from
-being performed again only while ``cfg_clk`` stays at 100 MHz. In
-simulation the port behaved correctly up to a ``cfg_clk`` period of 11.5 ns,
-so ``cfg_clk`` must not run slower than 100 MHz by more than 10% while
-``core_rst_n`` can be asserted alone.
+An access caught by a core reset before its ``reg_ack`` rose may be
+performed again after the reset (interface specification, Resets). With
+``cfg_clk`` more than 10% slower than 100 MHz, a read repeated after a lone
+core reset can change the read data while the port captures them, since
+the constraints let each crossing take up to one core period, 1,111 ps. So
+``cfg_clk`` must not run slower than 90 MHz while ``core_rst_n`` can be
+asserted without ``cfg_rst_n``, and never faster than 100 MHz, at which the
+port's budgets are signed off.
 
 The port budgets count from the reference arrival: the mean clock arrival
 at the top's own registers, with the tiles left out, measured from the edge
@@ -300,8 +302,10 @@ the LLR sums even without noise. At abs(h) of 4 and more the floor comes
 mainly from the 6-bit samples clipping: with the channel's samples widened
 to 8 bits the 1.x floor there falls to 0.06% or less. Release 2.0 takes the
 backward survivor from the forward store (design plan, Backward survivor in
-release 2.0), which removes the floor at abs(h) = 3 and reduces it at larger
-taps, where clipping remains. Each release's hardware matches the reference
+release 2.0), which lowers the floor at abs(h) = 3 to about 0.005% (16, 16
+and 20 errors in 384,000 bits at h = -3 and 24, 11 and 10 at +3, from 2,000
+windows each with seeds 7, 8 and 9) and reduces it at larger taps, where
+clipping remains. Each release's hardware matches the reference
 model bit for bit with its own rule, so the floors belong to the algorithm.
 
 The reference model, 200 windows of L = 64 (38,400 bits) for each tap and

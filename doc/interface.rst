@@ -26,8 +26,12 @@ Clocks
      - 900 MHz (1,111 ps)
      - sample port, soft output, tiles, registers TAP to STATUS
    * - ``cfg_clk``
-     - 100 MHz
+     - 100 MHz at most, and at least 90 MHz while ``core_rst_n`` can be
+       asserted without ``cfg_rst_n``
      - register port
+
+Either clock may stop, low, outside a reset. The logic on it then holds its
+state and carries on when the clock restarts.
 
 The two clocks are asynchronous. In scan shift both run at 100 MHz.
 All ports other than the clocks and resets are sampled or driven on the
@@ -277,10 +281,12 @@ The port uses a four-phase handshake on ``cfg_clk``:
 
 A request that is still high after ``reg_ack`` has risen is the same request
 and is never performed twice. A request that rises while ``reg_ack`` is still
-high is not taken until ``reg_ack`` has fallen. ``reg_ack`` rises within 8
-``cfg_clk`` cycles of ``reg_req`` and falls within 8 cycles of ``reg_req``
-falling, while ``core_clk`` runs and the core is out of reset. ``reg_rdata``
-is 0 whenever ``reg_ack`` is low or the access was a write.
+high is not taken until ``reg_ack`` has fallen, and its 8 cycles count from
+that fall. ``reg_ack`` rises within 8 ``cfg_clk`` cycles of ``reg_req`` and
+falls within 8 cycles of ``reg_req`` falling, while ``core_clk`` runs and the
+core is out of reset. These bounds count rising edges of ``cfg_clk`` from the
+first one that samples ``reg_req`` at its new level. ``reg_rdata`` is 0
+whenever ``reg_ack`` is low or the access was a write.
 
 Registers
 ---------
@@ -331,8 +337,8 @@ may use either, and once one window has used the new value every later window
 does. A beat transferred at edge A that is dropped or that abandons a window sets
 its STATUS bit at edge A+1. When a STATUS write and a new event meet in one
 cycle, the event wins
-and its bit stays set. A STATUS read returns the bits as they were in the
-cycle of the access.
+and its bit stays set. A STATUS read returns the bits as they were before
+the ``core_clk`` edge at which it takes effect.
 
 Resets
 ------
@@ -358,15 +364,17 @@ synchronously.
      - the register port's ``cfg_clk`` logic
      - sample traffic, soft output and every register
 
-Both clocks must run during a reset. Edges below are rising edges of the
+Both clocks must run during a reset. At power-up both resets must be low
+together for at least their minimum lengths. Edges below are rising edges of the
 named clock, counted from edge 0, the first one that samples the reset at its
 new level.
 
 Core reset:
 
 - After ``core_rst_n`` is sampled low at edge 0, ``smp_ready`` and every
-  ``llr_valid`` are low in the cycle that follows edge 3 and in every later
-  cycle while ``core_rst_n`` stays low. Edge 0 is the edge at which the first
+  ``llr_valid`` are low from the cycle that follows edge 3. ``smp_ready``
+  rises again at edge 7 after ``core_rst_n`` is sampled high, also where the
+  reset is asserted again before then. Edge 0 is the edge at which the first
   synchronizer flip-flop samples the low level, so the count includes both
   synchronizer stages. In earlier cycles both ports behave as in normal
   operation, except after power-up, when they are undefined. The last beat
@@ -377,21 +385,23 @@ Core reset:
   first cycle after the reset is held off by ``smp_ready`` until then.
 - The port then waits for a first beat, each tile holds two credits and
   window numbering, tags and STATUS start again from 0.
-- A register request that is pending or arrives while the core is in reset
-  is held without acknowledge. It is performed once the core leaves reset,
-  after a further 15 ``core_clk`` cycles that let the register port settle.
-  A request whose access had already been performed is performed again
-  unless its acknowledge had reached the register port, which takes about
-  two ``cfg_clk`` cycles. Read data then show the registers after the reset
-  in the first case and before it in the second.
+- A request that is pending or arrives while the core is in reset is held
+  without acknowledge until edge 22 after ``core_rst_n`` is sampled high, and
+  the bound of 8 ``cfg_clk`` cycles on ``reg_ack`` counts from that edge. An
+  access that was performed before the reset, but whose ``reg_ack`` had not
+  risen when ``core_rst_n`` fell, is either acknowledged as performed, with
+  read data from before the reset and a write cleared by the reset, or
+  performed again at edge 22, with read data and a write after the reset.
+  Which one happens is free. An access whose ``reg_ack`` rose before
+  ``core_rst_n`` fell is never performed again.
 
 Register port reset:
 
 - From edge 2 after ``cfg_rst_n`` is sampled low, while it stays low, and
   until the handshake is idle again, ``reg_ack`` is low and ``reg_rdata`` is
   0. A request that was in progress is
-  dropped without acknowledge. A write that had reached the core domain may
-  already have taken effect.
+  dropped without acknowledge. A dropped write may take effect until three
+  ``core_clk`` cycles after edge 2, and never later.
 - After ``cfg_rst_n`` is sampled high at edge 0, a request that is high from
   the first cycle on is taken at edge 4 at the earliest and acknowledged within
   12 ``cfg_clk`` cycles of edge 0.

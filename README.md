@@ -22,9 +22,11 @@ model is `model/snook_model.py`.
 ## Status
 
 Release 2.0 is commit abf4192 (tag v2.0). It changes the backward
-survivor rule (plan, Backward survivor in release 2.0), which removes the
-error floor at zero noise at taps of +/-3 (0.219% and 0.271% in 1.x, 0.000%
-in 2.0) and lowers it at larger taps, by a functional ECO on the released
+survivor rule (plan, Backward survivor in release 2.0), which lowers the
+error floor at zero noise at taps of +/-3 from 0.219% and 0.271% in 1.x to
+about 0.005% in 2.0 (reference model, 2,000 windows of L = 64 with seeds 7,
+8 and 9: 16, 16 and 20 errors in 384,000 bits at h = -3, 24, 11 and 10 at
++3) and lowers it at larger taps, by a functional ECO on the released
 routed tile (`make eco-tile`, `eco/tile/`, `runs/eco_tile.rst`). The RTL
 change is a patch that make applies to a copy of `rtl/`; the model computes
 both rules. The ECO adds 268 SLVT cells in fill (192 AO222 and 32 AO21 at
@@ -153,11 +155,12 @@ run of commit 37e5508, which read the same figures).
 | DRC, LVS, antenna | clean | tile and top clean (third routed tile, ECO top); the kit has no antenna rules | `runs/signoff.rst` |
 | slew | 320 ps data, 60 ps clock; 256 ps at the tile inputs, with which the tile is characterized | tile none over, clock 49.2 ps at TT (third routed tile); top none over, clock 45.4 ps at TT, tile inputs at most 241.6 ps at SS, the new repeaters' inputs up to 295.6 ps (ECO top; 291.6 ps at 10 tile inputs on the final top) | `runs/signoff.rst`, `runs/clock_tree.rst` |
 | one clean rebuild signs off both levels | SIGNOFF PASS on the tile and the top | release 2.0: SIGNOFF PASS on `snook_tile_v2` and `snook_sod_v2`, every own check passing, in one `make signoff` of 4 h 2 min (release run of the tag v2.0, commit abf4192); release 1.1: SIGNOFF PASS on the tile and the ECO's top, and `--release` passes on both (release run of commit 37e5508); release 1.0: the same on the tile and the top (release run of commit d1c1557) | `runs/release.rst` |
-| bit errors at zero noise, release 2.0 (own targets) | at most 0.01% at h = -3 and +3, fewer than 1.x at h = -6 and +6, no tap of -8 to +8 worse than 1.x at 0 and 1 LSB of noise | 0.000% at -3 and +3 (1.x 0.219% and 0.271%), 1.378% and 0.917% at -6 and +6 (1.x 1.760% and 1.294%), no tap worse; reference model, 38,400 bits a tap | `doc/integration.rst`, `make error-rates-check` |
+| bit errors at zero noise, release 2.0 (own targets) | at most 0.01% at h = -3 and +3, fewer than 1.x at h = -6 and +6, no tap of -8 to +8 worse than 1.x at 0 and 1 LSB of noise | 0.000% at -3 and +3 in the table's 38,400 bits a tap, about 0.005% in 384,000 bits with each of seeds 7, 8 and 9 (1.x 0.219% and 0.271%), 1.378% and 0.917% at -6 and +6 (1.x 1.760% and 1.294%), no tap worse; reference model, 38,400 bits a tap | `doc/integration.rst`, `make error-rates-check` |
 | detailed routing time of the tile | about 90 minutes on 8 threads | 11 min 12 s (third routed tile; 4 h 16 min before) | `runs/tile_route.rst` |
 
-Open: the register port's cfg_clk tolerance (R28, an integration
-limitation). Closed: the edge at the tile inputs (R29, by the ECO of
+Closed: the register port's cfg_clk range (R28; the specification gives 90
+to 100 MHz while core_rst_n can be asserted without cfg_rst_n), the edge at
+the tile inputs (R29, by the ECO of
 release 1.1), one `make signoff` from a clean checkout (releases 1.0 and
 1.1), flat hold at FF behind the tiles
 (R19), the flat-against-view difference, which the plan bounds at 35 ps at
