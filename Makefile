@@ -150,8 +150,13 @@ signoff-top-v2-slack: eco-top-v2
 flat-timing-v2: signoff-top-v2-slack
 	$(MAKE) flat-timing FLAT_VIEW=$(SIGNOFF_SLACK_OUT)/snook_sod_v2
 
+# The shift coverage reads the top's slack-only run too.
+.PHONY: shift-coverage-v2
+shift-coverage-v2: signoff-top-v2-slack
+	$(MAKE) shift-coverage
+
 SIGNOFF_OWN := scan-shift four-state targets pin-order-check generated-docs-check flat-timing-v2 \
-	eco-tile-bench-released eco-tile-bench-mutants error-rates-check
+	shift-coverage-v2 eco-tile-bench-released eco-tile-bench-mutants error-rates-check
 
 signoff-own: eco-tile eco-top-v2
 	$(MAKE) -j $(SIGNOFF_PARALLEL) $(SIGNOFF_OWN)

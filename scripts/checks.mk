@@ -102,3 +102,41 @@ mutant-proofs:
 	done
 	python3 tests/cases/mutants/tile_2_forward.py --rule any_tie --taps -16 3 15
 	python3 tests/cases/mutants/tile_2_forward.py --jobs $(MUTANT_FORWARD_JOBS)
+
+# shift coverage
+# The shift mode of each level's sign-off must time the scan enable to every
+# scan flop, the test enable to every clock gate, both to every tile pin, and
+# every endpoint of the functional mode (scripts/shift_coverage.py). The
+# tile is read from its sign-off and the top from its slack-only run, which
+# the flat timing also reads.
+SHIFT_COVERAGE_RUNS ?= $(SIGNOFF_OUT)/snook_tile_v2 $(SIGNOFF_SLACK_OUT)/snook_sod_v2
+SHIFT_BAD ?= $(CHECKS_DIR)/shift_coverage_bad
+
+.PHONY: shift-coverage shift-coverage-bad
+shift-coverage:
+	@mkdir -p $(CHECKS_DIR) && failed=0; \
+	for run in $(SHIFT_COVERAGE_RUNS); do \
+	  python3 scripts/shift_coverage.py --run $$run > $(CHECKS_DIR)/shift_coverage_$$(basename $$run).txt 2>&1; \
+	  cat $(CHECKS_DIR)/shift_coverage_$$(basename $$run).txt; \
+	  grep -q '^SHIFT COVERAGE PASS' $(CHECKS_DIR)/shift_coverage_$$(basename $$run).txt || failed=1; \
+	done; test $$failed = 0
+
+# The check must fail on the tile's sign-off timed with the shift
+# constraints that held scan_en and test_mode at 1 (tests/cases/shift_held.py),
+# and on the tile's own run with the shift rows of the register file's
+# entries, which sit behind clock gates, taken out.
+shift-coverage-bad:
+	@rm -rf $(SHIFT_BAD) && mkdir -p $(SHIFT_BAD)/dropped/timing && failed=0; \
+	python3 tests/cases/shift_held.py --config signoff/snook_tile_v2.toml --out $(SHIFT_BAD)/held && \
+	signoff run $(SHIFT_BAD)/held/snook_tile_v2.toml -j $(SIGNOFF_JOBS) --only slack --out $(SHIFT_BAD)/held/run \
+	  > $(SHIFT_BAD)/held/signoff.log 2>&1 || { tail -5 $(SHIFT_BAD)/held/signoff.log; failed=1; }; \
+	cp -r $(SIGNOFF_OUT)/snook_tile_v2/layout $(SHIFT_BAD)/dropped/ && \
+	cp -r $(SIGNOFF_OUT)/snook_tile_v2/timing/func $(SIGNOFF_OUT)/snook_tile_v2/timing/shift $(SHIFT_BAD)/dropped/timing/ && \
+	grep -v '^slack.*u_regfile/g_entry' $(SIGNOFF_OUT)/snook_tile_v2/timing/shift/FF/sta.tsv > $(SHIFT_BAD)/dropped/timing/shift/FF/sta.tsv || failed=1; \
+	for case in held/run dropped; do \
+	  if python3 scripts/shift_coverage.py --run $(SHIFT_BAD)/$$case > $(SHIFT_BAD)/$${case%/run}.log 2>&1; then \
+	    echo "$$case: passed on a bad input"; failed=1; \
+	  elif ! grep -q '^SHIFT COVERAGE FAIL' $(SHIFT_BAD)/$${case%/run}.log; then \
+	    echo "$$case: failed without a verdict"; cat $(SHIFT_BAD)/$${case%/run}.log; failed=1; \
+	  else grep '^FAIL' $(SHIFT_BAD)/$${case%/run}.log | head -4; echo "$$case: fails as it must"; fi; \
+	done; test $$failed = 0
