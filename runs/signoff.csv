@@ -77,11 +77,11 @@ snook_tile_v2,cell_area_um2,4069.16
 snook_tile_v2,core_area_um2,6948.01
 snook_tile_v2,die_area_um2,7315.66
 snook_tile_v2,excepted_endpoints,0
-snook_tile_v2,exceptions,4
+snook_tile_v2,exceptions,2
 snook_tile_v2,hold_slack_ns,0.005802
 snook_tile_v2,period_ns,1.111
 snook_tile_v2,power_mw,10.4072
 snook_tile_v2,setup_slack_ns,0.04787
 snook_tile_v2,synth_cells,25336
-snook_tile_v2,timed_endpoints,18978
+snook_tile_v2,timed_endpoints,23749
 snook_tile_v2,wire_length_um,189830

@@ -104,9 +104,13 @@ min = 0.0125
 figure = "hold_slack_shift_FF_ns"
 min = 0.0046
 
+# The port skew is the worst over both modes. The shift mode times scan_en
+# to every scan flop, so its 4,688 registers are all on port paths there:
+# the released tile, signed off with these constraints, reads 46.71 ps in
+# shift at SS (against the mode's 500 ps) and 8.14 ps in func, as in 1.1.
 [[goal]]
 figure = "port_skew_ns"
-max = 0.0082
+max = 0.0468
 
 [[goal]]
 figure = "clock_slew_ps"
