@@ -74,6 +74,14 @@ set core_scan_in [get_ports [lmap chain $core_chains {format {scan_in[%d]} $chai
 set core_scan_out [get_ports [lmap chain $core_chains {format {scan_out[%d]} $chain}]]
 set_input_delay {*}$core -max 4000 [get_ports {scan_en test_mode}]
 set_input_delay {*}$core -min 0 [get_ports {scan_en test_mode}]
+# Both controls also reach the register port's flops and clock gates, which
+# are on cfg_clk (chain 50). Their hold there counts from the cfg_clk edge,
+# with the budget's 0 ps. Their setup there counts from the core_clk edge,
+# as everywhere else, and as a crossing it keeps a bound: one shift period,
+# since the crossing's bound of one core period would take the whole 4.0 ns
+# budget out of it (-3.68 ns at SS on the 44 cfg_clk pins).
+set_input_delay {*}$cfg -min 0 -add_delay [get_ports {scan_en test_mode}]
+set_max_delay 10000 -ignore_clock_latency -from [get_ports {scan_en test_mode}] -to [get_clocks cfg_clk]
 set_input_delay {*}$core -max 4000 $core_scan_in
 set_input_delay {*}$core -min 0 $core_scan_in
 set_output_delay {*}$core -max 4000 $core_scan_out
