@@ -47,17 +47,17 @@ snook_sod_v2,bench_worst_latency_cycles,158
 snook_sod_v2,cell_area_um2,2037.57
 snook_sod_v2,core_area_um2,150561
 snook_sod_v2,die_area_um2,152245
-snook_sod_v2,excepted_endpoints,108
-snook_sod_v2,exceptions,16
+snook_sod_v2,excepted_endpoints,3626
+snook_sod_v2,exceptions,15
 snook_sod_v2,hold_slack_ns,0.009965
 snook_sod_v2,latency_margin_cycles,12
-snook_sod_v2,max_delays_ns,1.111
+snook_sod_v2,max_delays_ns,11.111
 snook_sod_v2,period_ns,1.111
 snook_sod_v2,power_mw,173.639
 snook_sod_v2,setup_slack_ns,0.101595
 snook_sod_v2,synth_cells,4400
 snook_sod_v2,throughput_shortfall,0
-snook_sod_v2,timed_endpoints,12074
+snook_sod_v2,timed_endpoints,13811
 snook_sod_v2,wire_length_um,469368
 snook_tile,bench_cycles,11288
 snook_tile,cell_area_um2,4026.11
