@@ -54,8 +54,18 @@ reason = "The widest writable field is TAP in bits 4:0. SCALE takes bits 3:0, ST
 scheme = "reset"
 from = ["core_rst_n", "cfg_rst_n"]
 to = ["u_reset.u_core_sync.stage1", "u_reset.u_cfg_sync.stage1"]
-modes = ["func"]
-reason = "Each reset input meets only the first stage of a two-flop synchronizer in its own clock domain, and the logic behind the synchronizer is reset synchronously."
+modes = ["func", "shift"]
+reason = "Each reset input meets only the first stage of a two-flop synchronizer in its own clock domain, and the logic behind the synchronizer is reset synchronously. No test mode bypasses the synchronizers, so this holds in shift as well."
+
+# The shift mode bounds test_mode's setup at the register port's clock gates
+# by a maximum delay, as a crossing from the core_clk edge, so it counts as
+# asynchronous there.
+[[crossing]]
+scheme = "static"
+from = ["test_mode"]
+to = ["u_reg_port.u_capture_gate.u_icg.SE", "u_reg_port.u_hold_gate.u_icg.SE"]
+modes = ["shift"]
+reason = "test_mode is held high for the whole of a test, shift and capture alike, and low in functional operation (interface specification, Test), so it does not change while the register port's clock gates use it."
 
 [[crossing]]
 scheme = "synchroniser"
