@@ -172,9 +172,13 @@ against these budgets of the block's constraints:
    * - ``reg_ack``, ``reg_rdata``
      - ``cfg_clk``
      - output delay 0 to 4,500 ps, 10 fF
-   * - ``scan_en``, ``test_mode``, ``scan_in[49:0]``
+   * - ``scan_in[49:0]``
      - ``core_clk``
      - input delay 0 to 200 ps
+   * - ``scan_en``, ``test_mode``
+     - ``core_clk``
+     - held at 0 by case analysis, so not timed in this mode; the shift
+       mode times them with an input delay of 0 to 4,000 ps
    * - ``scan_out[49:0]``
      - ``core_clk``
      - output delay 0 to 300 ps, 10 fF
@@ -245,10 +249,17 @@ Test
 ----
 
 Scan is full and every flip-flop is an ASAP7 SDFH scan flip-flop, whose
-output is inverted, so each chain inverts its data at every stage. In the
-shift mode ``scan_en`` and ``test_mode`` are held high and both clocks run
-at 100 MHz. ``test_mode`` opens every clock gate. In functional operation
-both are held low.
+output is inverted, so each chain inverts its data at every stage. In test
+both clocks run at 100 MHz, ``test_mode`` is held high, which opens every
+clock gate, and ``scan_en`` is high while the chains shift and low for a
+capture cycle. The shift mode's constraints hold neither port: both are
+timed at 100 MHz with an input delay of 0 to 4,000 ps from the ``core_clk``
+edge, so the scan enable's net to every scan flip-flop, the switch between
+shift and capture, the test enable's net to every clock gate and every
+flip-flop behind a gate are timed. At the register port's ``cfg_clk``
+flip-flops and gates their hold counts from the ``cfg_clk`` edge, and their
+setup, a crossing, is bounded by one shift period. In functional operation
+both are held low, and the functional mode's constraints hold them at 0.
 
 .. list-table:: Scan chains
    :header-rows: 1

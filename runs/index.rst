@@ -333,6 +333,46 @@ did not keep.
      - 0
      - 2,037.6
      - eco_tile
+   * - 2.0 tile, shift constraints holding scan_en and test_mode (``make shift-coverage-bad``, at commit 27ac85b)
+     - tile
+     - sign-off slack alone; no path from either control
+     - +47.9
+     - 0
+     - +5.8 ps at FF
+     - n/r
+     - n/r
+     - 4,069.2
+     - shift_timing
+   * - 2.0 tile, shift mode timing both controls (commit 27ac85b)
+     - tile
+     - whole sign-off (PASS)
+     - +47.9
+     - 0
+     - +5.8 ps at FF
+     - 0
+     - 0
+     - 4,069.2
+     - shift_timing
+   * - 1.0 top, shift mode timing both controls, first constraints (at commit 27ac85b)
+     - top
+     - sign-off slack and clocks alone (FAIL: 44 cfg_clk pins)
+     - -3,676.2 (shift)
+     - -160,100 (shift)
+     - +10.0 ps at FF
+     - n/r
+     - n/r
+     - n/r
+     - shift_timing
+   * - 2.0 top, shift constraints holding scan_en and test_mode (at commit 8b32d7c)
+     - top
+     - sign-off slack alone; no path from either control
+     - +101.6
+     - 0
+     - +10.0 ps at FF
+     - n/r
+     - n/r
+     - 2,037.6
+     - shift_timing
 
 Other records: ``bench`` (bench and workload figures), ``mutants`` (mutant
 results and survivors), ``coverage`` (line and branch coverage),
@@ -341,5 +381,6 @@ results and survivors), ``coverage`` (line and branch coverage),
 ``targets`` (targets outside the sign-off command), ``flat_timing``
 (both levels timed flat), ``tile_route`` (the tile's routing time),
 ``power_grid`` (the top's grid), ``release`` (the release runs), ``eco``
-(the ECO at the tile inputs) and ``eco_tile`` (the functional ECO of
-release 2.0 in the tile).
+(the ECO at the tile inputs), ``eco_tile`` (the functional ECO of
+release 2.0 in the tile) and ``shift_timing`` (the shift mode timing the
+test controls).

@@ -217,6 +217,19 @@ proc boundary {report detail tiles mode corner} {
   if {![dict size $fed]} {
     puts $report "problem no endpoint in the fan-out of the tiles' outputs"
   }
+  # A top register reached from an input that also drives tile inputs
+  # (scan_en and test_mode, timed in shift) counts as a path into a tile:
+  # the tiles' pins load the nets that it shares, so the view's pin model
+  # sets its delay too.
+  set shared {}
+  foreach port [all_inputs -no_clocks] {
+    foreach pin [get_fanout -from $port -endpoints_only -flat] {
+      if {[[$pin instance] parent] ni [list NULL $top]} {
+        dict set shared [get_full_name $port] 1
+        break
+      }
+    }
+  }
 
   set views {}
   if {[info exists ::env(FLAT_VIEW)] && $::env(FLAT_VIEW) ne ""} {
@@ -306,7 +319,8 @@ proc boundary {report detail tiles mode corner} {
           set edge [format %.1f [get_property $load slew_$side]]
         }
       } elseif {[dict exists $own_pins $end]} {
-        set category [expr {[dict exists $tile_pins $start] || [dict exists $fed $end] ? "out" : "top"}]
+        set category [expr {[dict exists $tile_pins $start] || [dict exists $fed $end] ? "out" :
+          ([dict exists $shared $start] ? "into" : "top")}]
         set flat [get_property [dict get $own_pins $end] slack_$side]
       } else {
         lappend missing $end
