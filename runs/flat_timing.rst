@@ -512,3 +512,20 @@ lines and no other::
     fail: snook_sod_func_slow: setup flat slack falls short of view slack by 100.0 ps at u_dealer/credit_return[0]$_SDFF_PN0_/D on a path out of a tile, beyond the 35 ps allowed at SS
     fail: snook_sod_func_slow: hold flat slack differs from view slack by up to 100.0 ps on the top's own paths (llr_data[60]), beyond the 1 ps allowed
     fail: snook_sod_func_slow: hold flat slack falls short of view slack by 100.0 ps at u_dealer/credit_return[10]$_SDFF_PN0_/D on a path out of a tile, beyond the 35 ps allowed at SS
+
+Top registers behind a shared input
+-----------------------------------
+
+Once the shift mode times ``scan_en`` and ``test_mode``
+(``runs/shift_timing.rst``), their nets feed the top's own scan flops and
+clock gates and the tiles' pins alike. The view run sees a tile pin's
+capacitance where the flat run sees the tile's own net, so the top's
+registers on those nets read flat against view by up to 6.9 ps in shift at
+SS (hold at ``u_merge/g_slot[4].u_output_gate``), beyond the 1 ps of the
+top's own paths. ``scripts/flat_timing.tcl`` now counts a top register
+whose worst path in the view run starts at an input that also drives tile
+pins as a path into a tile, with that group's 35 ps at SS and 25 ps at FF.
+On the 2.0 top at commit a35eeab that group has 3,929 endpoints in shift
+(2,192 in func), its worst shortfall is 29.9 ps at SS and 18.4 ps at FF,
+and the top's own paths agree within 0.001 ps in both modes. The new rule
+has no bad case of its own yet.

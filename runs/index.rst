@@ -373,6 +373,16 @@ did not keep.
      - n/r
      - 2,037.6
      - shift_timing
+   * - 2.0 top, shift mode timing both controls (commit 44018cc)
+     - top
+     - whole sign-off (PASS), flat timing (PASS at commit a35eeab)
+     - +101.6
+     - 0
+     - +10.0 ps at FF
+     - 0
+     - 0
+     - 2,037.6
+     - shift_timing
 
 Other records: ``bench`` (bench and workload figures), ``mutants`` (mutant
 results and survivors), ``coverage`` (line and branch coverage),

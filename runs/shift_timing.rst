@@ -167,3 +167,49 @@ max delay 1.111 to 11.111 ns); ``signoff run --record --only
 constrained,exceptions,sdc,clocks,slack`` at commit 797981e renewed them,
 with all five checks passing. The shift coverage check passes on the free
 top and fails on the held one (every control pin without a path).
+
+Runs
+----
+
+The machine was new, so the build folder started empty. ``make signoff``,
+started at commit fe3dbb4 (the commits up to d60032d that landed while it
+ran change comments, documents and own checks), rebuilt the released tile,
+the 1.0 top and the 1.1 ECO, each matching its recorded sums, ran the
+tile's ECO and sign-off, and stopped with the tile's sign-off failing as
+above (02:26 to 05:46 UTC). After the records and the top's constraints
+above, ``make eco-top-v2`` merged the 2.0 top, and ``make -j 4
+signoff-last`` ran the last phase at commit 44018cc (06:07 to 07:42):
+
+.. code-block:: text
+
+   PASS  crossings (8 of 8), frozen (9 of 9), slack (30 of 30), clocks (16 of 16), constrained,
+         exceptions, sdc, drc (4,870 s), levels, goals (23 of 23), record (22 of 22) and every other check
+   SIGNOFF PASS snook_sod_v2: 31 passed; not applicable: antenna, rebuilt, faults
+
+In the same phase scan shift (tile and top), four-state simulation, the 9
+tile and 32 top target rows, the pin order, the generated tables, both 2.0
+bench checks, the error rates and the shift coverage of both levels passed.
+Its flat timing failed: a flat-timing run left over from a stopped make
+wrote into the same folder, and the shift mode's new paths from
+``test_mode`` to the top's clock gates read up to 6.9 ps apart flat and
+with the views, beyond the 1 ps of the top's own paths. ``make flat-timing
+FLAT_VIEW=build/signoff-slack/snook_sod_v2``, with the grouping of
+``runs/flat_timing.rst`` (section "Top registers behind a shared input"),
+then ran alone at commit a35eeab and passed (07:03 to 07:45):
+
+.. code-block:: text
+
+   flat       func  slow        47.9   hold 24.2  PASS
+   flat       func  fast       341.5   hold  5.8  PASS
+   flat       shift slow       375.1   hold 24.2  PASS
+   flat       shift fast       612.3   hold  5.8  PASS
+   shift slow setup into 3,929 endpoints, worst shortfall 29.9 ps (g_tile[0].u_tile/scan_en), allowed 35
+   shift fast setup into 3,929 endpoints, worst shortfall 18.4 ps, allowed 25; the top's own within 0.001 ps
+
+``make ci`` through ``.ci/run`` passed on clean clones with an empty HOME:
+commit 27ac85b, 7 passed in 25 min 23 s, and commit 44018cc, 7 passed in
+29 min 23 s, each niced beside this run's routing or last phase.
+
+No uninterrupted ``make signoff`` of a clean checkout with these
+constraints has been run: the run above went in parts, and its layouts are
+those of the 2.0 release run, rebuilt and checked by their sums.
