@@ -527,5 +527,16 @@ whose worst path in the view run starts at an input that also drives tile
 pins as a path into a tile, with that group's 35 ps at SS and 25 ps at FF.
 On the 2.0 top at commit a35eeab that group has 3,929 endpoints in shift
 (2,192 in func), its worst shortfall is 29.9 ps at SS and 18.4 ps at FF,
-and the top's own paths agree within 0.001 ps in both modes. The new rule
-has no bad case of its own yet.
+and the top's own paths agree within 0.001 ps in both modes.
+
+``make targets-bad`` gains a case for the rule, ``flat_view_shared_input``:
+the view run whose top-only rows are 100 ps better, timed flat in shift at
+SS, must fail with a shortfall on a path into a tile. It does: setup
+100.0 ps at ``u_reg_port/reg_ack`` (SE, from ``scan_en``) and hold 106.9 ps
+at ``u_merge/g_slot[4].u_output_gate`` (``test_mode``), beside the top's own
+rows and the paths out of the tiles. The whole ``make targets-bad`` passed
+(all 8 cases failing as they must) in the working checkout on the 2.0 top,
+at commit f2125bc with this case added. The same session run with a copy of
+``scripts/flat_timing.tcl`` without the rule put those registers among the
+top's own paths (5,054 setup endpoints there against 3,349) and gave no
+failure on a path into a tile, so the case's pattern does not match it.

@@ -72,7 +72,10 @@ flat-timing:
 
 # bad inputs
 # Each case must fail for its own reason, so the rows that have to fail are
-# matched as well as the verdict.
+# matched as well as the verdict. In flat_view_shared_input the top's own
+# rows of the view run are raised, and in shift those that start at scan_en
+# or test_mode, which also drive tile pins, must be judged as paths into a
+# tile and not as the top's own.
 BAD := $(TARGETS_DIR)/targets_bad
 expect_fail = if $(1) > $(BAD)/$(strip $(2)).log 2>&1; then echo "$(strip $(2)): passed on a bad input"; failed=1; \
 	elif ! grep -Eq '$(strip $(3))' $(BAD)/$(strip $(2)).log; then echo "$(strip $(2)): failed, but not with '$(strip $(3))'"; failed=1; \
@@ -107,5 +110,7 @@ targets-bad:
 	  flat_view_top_better,fail: snook_sod_func_slow: setup flat slack differs from view slack by up to .* on the top.s own paths); \
 	grep -Eq "fail: snook_sod_func_slow: setup flat slack falls short of view slack by .* on a path out of a tile" $(BAD)/flat_view_top_better.log || \
 	  { echo "flat_view_top_better: a top register that a tile also feeds was not judged as a path out of a tile"; failed=1; }; \
+	$(call expect_fail,$(call flat_timing,$(BAD)/flat_view_shared,$(FLAT_TOP_SPEF),{snook_sod shift slow},,$(BAD)/view_top_better), \
+	  flat_view_shared_input,fail: snook_sod_shift_slow: setup flat slack falls short of view slack by .* on a path into a tile); \
 	if [ $$failed = 0 ]; then echo "TARGETS BAD PASS" > $(BAD)/result; else echo "TARGETS BAD FAIL" > $(BAD)/result; fi; \
 	cat $(BAD)/result; test $$failed = 0
