@@ -383,6 +383,16 @@ did not keep.
      - 0
      - 2,037.6
      - shift_timing
+   * - 2.0 tile and top, one make signoff of a clean clone (commit f2125bc)
+     - both
+     - whole sign-off of both levels (PASS), every own check (PASS)
+     - +101.6 (top), +47.9 (tile)
+     - 0
+     - +10.0 ps (top), +5.8 ps (tile) at FF
+     - 0
+     - 0
+     - 2,037.6 (top), 4,069.2 (tile)
+     - shift_timing
 
 Other records: ``bench`` (bench and workload figures), ``mutants`` (mutant
 results and survivors), ``coverage`` (line and branch coverage),

@@ -210,6 +210,36 @@ then ran alone at commit a35eeab and passed (07:03 to 07:45):
 commit 27ac85b, 7 passed in 25 min 23 s, and commit 44018cc, 7 passed in
 29 min 23 s, each niced beside this run's routing or last phase.
 
-No uninterrupted ``make signoff`` of a clean checkout with these
-constraints has been run: the run above went in parts, and its layouts are
-those of the 2.0 release run, rebuilt and checked by their sums.
+One uninterrupted ``make signoff`` of a clean checkout followed. Commit
+f2125bc was cloned into an empty folder outside the working tree, with no
+``build/`` link and no locked copy of the limits beside it, and ``make
+signoff`` ran there once, from 08:07:22 to 13:06:30 UTC on 28 December 2026
+(4 h 59 min, with CI and ``make targets-bad`` beside it for part of the
+time), exit status 0. It rebuilt the released tile, the 1.0 top and the
+1.1 ECO with their sums matching, ran the tile's ECO, merged the 2.0 top
+and read:
+
+.. code-block:: text
+
+   SIGNOFF PASS snook_tile_v2: 28 passed; not applicable: lock, macros, antenna, rebuilt, levels, faults
+         drc 786 s; setup +47.87 ps, hold +5.80 ps; timed endpoints 23,749, exceptions 2
+   SIGNOFF PASS snook_sod_v2: 30 passed; not applicable: lock, antenna, rebuilt, faults
+         drc 4,780 s, record 22 of 22; setup +101.6 ps, hold +9.97 ps;
+         timed endpoints 13,811, exceptions 15, excepted endpoints 3,626, longest max delay 11.111 ns
+
+The lock check is not applicable there, since a clean clone has no locked
+copy beside it; in the working checkout it passed (29 and 31 checks
+above). In the same run every own check passed: scan shift (3 chains in
+the tile, 51 in the top, 3,190 shift cycles), four-state simulation of
+both levels, the 9 tile and 32 top target rows, the pin order (539 south
+and 151 north pins), the generated tables, the shift coverage of both
+levels, both 2.0 bench checks (the mutant bench rejects all 5 mutations),
+the error rates of rule 2.0, and flat timing with the views (func SS
++47.9 / hold +24.2 ps, func FF +341.5 / +5.8 ps, shift SS +375.1 /
++24.2 ps, shift FF +612.3 / +5.8 ps; FLAT TIMING PASS).
+
+``make ci`` through ``.ci/run`` passed on clean clones with an empty HOME
+of commit f2125bc (7 passed, 20 min 23 s) and of commit 56eb293 (7 passed,
+20 min 4 s), each niced beside this run. The commits after f2125bc change
+``make targets-bad``, which neither ``make signoff`` nor CI runs, and
+records.

@@ -55,8 +55,15 @@ timing failed, spoilt by a second flat-timing run writing into the same
 folder and by the new paths; run alone with the grouping of
 `runs/flat_timing.rst`, it passed at commit a35eeab (into the tiles in
 shift: 29.9 ps at SS and 18.4 ps at FF of the 35 and 25 ps allowed). Both
-2.0 configurations are therefore signed off with these constraints, but not
-yet by one uninterrupted `make signoff` of a clean checkout.
+2.0 configurations are therefore signed off with these constraints. One
+uninterrupted `make signoff` of a clean clone of commit f2125bc then ran
+from 08:07 to 13:06 UTC on 28 December 2026 and passed (exit 0): SIGNOFF
+PASS on `snook_tile_v2` (28 checks) and `snook_sod_v2` (30 checks; the
+lock check is not applicable without a locked copy beside the clone), with
+the rebuilt tile, 1.0 top and 1.1 ECO matching their sums and every own
+check passing, flat timing among them. Release 2.0's layouts are signed off
+with the shift mode timing the scan enable, the test enable and every gated
+flop; the figures here come from that run (`runs/shift_timing.rst`, Runs).
 
 Release 2.0 is commit abf4192 (tag v2.0). It changes the backward
 survivor rule (plan, Backward survivor in release 2.0), which lowers the
@@ -191,16 +198,18 @@ run of commit 37e5508, which read the same figures).
 | static IR drop | tile 1%, top 2% | tile 0.28% (third routed tile); top 1.32% (ECO top) | `runs/signoff.rst`, `runs/power_grid.rst` |
 | DRC, LVS, antenna | clean | tile and top clean (third routed tile, ECO top); the kit has no antenna rules | `runs/signoff.rst` |
 | slew | 320 ps data, 60 ps clock; 256 ps at the tile inputs, with which the tile is characterized | tile none over, clock 49.2 ps at TT (third routed tile); top none over, clock 45.4 ps at TT, tile inputs at most 241.6 ps at SS, the new repeaters' inputs up to 295.6 ps (ECO top; 291.6 ps at 10 tile inputs on the final top) | `runs/signoff.rst`, `runs/clock_tree.rst` |
-| one clean rebuild signs off both levels | SIGNOFF PASS on the tile and the top | with the shift mode timing the test controls: SIGNOFF PASS on `snook_tile_v2` (commit 27ac85b) and `snook_sod_v2` (commit 44018cc) from an empty build folder, but in parts, not one uninterrupted `make signoff` (`runs/shift_timing.rst`); release 2.0 as tagged: SIGNOFF PASS on `snook_tile_v2` and `snook_sod_v2`, every own check passing, in one `make signoff` of 4 h 2 min (release run of the tag v2.0, commit abf4192); release 1.1: SIGNOFF PASS on the tile and the ECO's top, and `--release` passes on both (release run of commit 37e5508); release 1.0: the same on the tile and the top (release run of commit d1c1557) | `runs/release.rst` |
+| one clean rebuild signs off both levels | SIGNOFF PASS on the tile and the top | with the shift mode timing the test controls: SIGNOFF PASS on `snook_tile_v2` and `snook_sod_v2`, every own check passing, in one `make signoff` of a clean clone of commit f2125bc (4 h 59 min, `runs/shift_timing.rst`); release 2.0 as tagged: SIGNOFF PASS on `snook_tile_v2` and `snook_sod_v2`, every own check passing, in one `make signoff` of 4 h 2 min (release run of the tag v2.0, commit abf4192); release 1.1: SIGNOFF PASS on the tile and the ECO's top, and `--release` passes on both (release run of commit 37e5508); release 1.0: the same on the tile and the top (release run of commit d1c1557) | `runs/release.rst` |
 | the shift mode times the scan enable, the test enable and every gated flop | setup and hold in every mode at SS and FF, the shift budget of 0 to 4.0 ns on every port | tile: all 4,688 SE pins from `scan_en` (setup +4,904.5 ps at SS, hold +23.2 ps at FF), all 83 clock gates from `test_mode` (hold +77.5 ps at FF), every functional endpoint timed in shift; top: all 1,681 SE and tile pins from `scan_en` (setup +2,656.7 ps at SS, hold +24.1 ps at FF), all 56 gate and tile pins from `test_mode` (hold +79.9 ps at FF), every functional endpoint timed in shift (2.0 layouts, constraints of commit 797981e) | `runs/shift_timing.rst`, `make shift-coverage` |
 | bit errors at zero noise, release 2.0 (own targets) | at most 0.01% at h = -3 and +3, fewer than 1.x at h = -6 and +6, no tap of -8 to +8 worse than 1.x at 0 and 1 LSB of noise | 0.000% at -3 and +3 in the table's 38,400 bits a tap, about 0.005% in 384,000 bits with each of seeds 7, 8 and 9 (1.x 0.219% and 0.271%), 1.378% and 0.917% at -6 and +6 (1.x 1.760% and 1.294%), no tap worse; reference model, 38,400 bits a tap | `doc/integration.rst`, `make error-rates-check` |
 | detailed routing time of the tile | about 90 minutes on 8 threads | 11 min 12 s (third routed tile; 4 h 16 min before) | `runs/tile_route.rst` |
 
-Open: one uninterrupted `make signoff` of a clean checkout with the shift
-mode's constraints of now (the run of this change went in parts), and a bad
-case of flat timing's rule for top registers behind a shared input.
+Open: no item of the requirements. Weaknesses that stand are listed in
+the records: the `test_mode` crossing at the register port is declared
+static on its reason alone, and the mutant proofs hold `test_mode` at 0.
 Closed: the shift mode's timing of `scan_en`, `test_mode` and every gated
-flop (`runs/shift_timing.rst`), the register port's cfg_clk range (R28; the specification gives 90
+flop, with one uninterrupted `make signoff` of a clean checkout (commit
+f2125bc) and a bad case for flat timing's rule on top registers behind a
+shared input (`runs/shift_timing.rst`, `runs/flat_timing.rst`), the register port's cfg_clk range (R28; the specification gives 90
 to 100 MHz while core_rst_n can be asserted without cfg_rst_n), the edge at
 the tile inputs (R29, by the ECO of
 release 1.1), one `make signoff` from a clean checkout (releases 1.0 and
